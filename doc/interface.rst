@@ -539,7 +539,7 @@ Core reset (``rst_n``):
 - The block leaves reset two to three cycles after ``rst_n`` rises, then fills
   the free list with tags 34 to ``NUM_PREGS``-1. ``dsp_credit_ready`` rises
   when the block leaves reset. ``dec_ready`` rises when the fill is done, at
-  most 40 cycles after ``rst_n`` rises.
+  most 48 cycles after ``rst_n`` rises.
 - The maps return to entry e naming tag e, the busy table to all ready, the
   snapshots to none held, the credit count to 0 and the counters to 0.
 - The neighbours send no writeback, retirement or flush before the first group

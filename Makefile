@@ -1,0 +1,51 @@
+SHELL := /bin/bash
+CONFIG := signoff/renamer.toml
+JOBS ?= 8
+SIGNOFF := signoff run $(CONFIG) -j $(JOBS)
+
+.PHONY: help lock bench mutants coverage unit params reset-x early ci signoff
+
+help:
+	@echo "make bench      lock, design and testbench checks on the RTL"
+	@echo "make mutants    mutant draw against the testbench"
+	@echo "make unit       unit tests of the free list, snapshots and register port"
+	@echo "make params     testbench at NUM_PREGS 320 and 512"
+	@echo "make reset-x    four-state reset simulation in Icarus"
+	@echo "make place      synthesis and the flow through placement"
+	@echo "make early      early sign-off on the placed database"
+	@echo "make ci         everything that CI runs"
+	@echo "make signoff    whole sign-off"
+
+# SIGN-OFF GROUPS
+lock:
+	signoff lock
+
+bench:
+	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	$(SIGNOFF) --only mutants --out build/signoff/mutants
+
+coverage:
+	$(SIGNOFF) --only coverage --out build/signoff/coverage
+
+early: build/renamer/3_place.odb
+	$(SIGNOFF) --early build/renamer/3_place.odb --out build/signoff/early
+
+signoff:
+	$(SIGNOFF)
+
+# PROJECT SIMULATIONS
+unit:
+	bash tests/unit/run.sh
+
+params:
+	bash tests/sim/run_params.sh
+
+reset-x:
+	bash tests/sim/reset_x.sh
+
+ci:
+	bash .ci/checks.sh
+
+-include flow/flow.mk

@@ -1,0 +1,146 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by reading and recomputing
+concrete cases. Each fault found is listed with the fix taken into the plan
+and the test or run that covers it. Rows R1 to R11 come from the review of the
+first plan. Rows C1 to C6 come from a second reading of the plan. Later faults
+found by our own work get rows after these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - A group held in S5 for lack of credit keeps ready bits read earlier. A
+       writeback during the wait is lost to the scheduler and the core hangs.
+     - serious
+     - A group waits in S4, whose busy read and bypass repeat every cycle, and
+       enters S5 only with a credit. The missed-writeback window is fixed at
+       two cycles (interface note, Renaming rules).
+     - bench run ``stall_credit``; the model checks every ready bit in every
+       run
+   * - R2
+     - Eight freed tags arrive while the staging row holds six. With one row
+       written a cycle a tag is lost each time.
+     - serious
+     - Staging holds at most six tags and every full row is written, up to two
+       a cycle, one into each macro.
+     - bench run ``free_lanes``; free-list unit test
+   * - R3
+     - A reset of one register-port domain leaves a toggle set, so the other
+       side sees a false or stale acknowledge, or an acknowledge during core
+       reset.
+     - serious
+     - Level four-phase handshake, each reset returns its half to idle, read
+       data registered on the synchronized acknowledge, no capture in core
+       reset.
+     - bench runs ``reset_core``, ``reset_reg``, ``reset_both``; register-port
+       unit test
+   * - R4
+     - ``flush_full`` never released snapshots, so after about thirteen
+       exceptions every branch stalls.
+     - serious
+     - A full flush releases every snapshot.
+     - bench run ``full_flush``
+   * - R5
+     - After a flush the prefetch buffer holds tags past the restored head, and
+       a refill started late puts the first group in cycle 5.
+     - serious
+     - Row-and-offset pointers. The two rows at the restored head are read in
+       cycle 1 beside the snapshot macros, and map, head and prefetch load at
+       edge 3.
+     - bench figure ``flush_cycles`` (at most 4) and a check on every flush;
+       placed timing of the refill read
+   * - R6
+     - A source that reads the destination of an earlier slot of its group
+       sees the stale busy bit of the new tag and is dispatched ready.
+     - serious
+     - Such a source is dispatched not ready.
+     - bench run ``deps``; the model checks ready bits in every run
+   * - R7
+     - The credit counter starts at zero after reset and no group ever leaves.
+     - minor
+     - Dispatch grants its buffer depth as pulses after reset.
+     - every bench run starts with the grant
+   * - R8
+     - At ``NUM_PREGS`` 320 or 512 a partial row written at reset is later
+       overwritten with stale slots, and a mapped tag is handed out twice.
+     - minor
+     - Only whole rows are written at reset, the rest stays in staging.
+     - project simulation at ``NUM_PREGS`` 320 and 512; free-list unit test
+   * - R9
+     - ``dec_ready`` and ``dsp_valid`` from synchronous-reset flops complete a
+       transfer in the first reset cycle, and a valid bit behind a closed
+       clock gate never resets.
+     - minor
+     - Both are gated by the asynchronously asserted reset, and every clock
+       gate is forced on in reset.
+     - bench run ``reset_core``; four-state reset simulation
+   * - R10
+     - A group loaded into S5 at the edge that registers a flush is sent in
+       the next cycle and paired with the wrong payload.
+     - minor
+     - Dispatch discards the group at its pins in the flush cycle, and
+       ``dsp_valid`` is held low in the next cycle.
+     - bench run ``flush_storm`` with the model's pairing check
+   * - R11
+     - Clock-gated port banks spread the port registers' arrivals beyond the
+       port-skew limit.
+     - minor
+     - Port banks use plain enables on the ungated tree.
+     - port skew after clock tree synthesis, in the first full pass
+   * - C1
+     - A retirement in the cycle of ``flush_full`` moves the retire head only
+       at edge 2, while the free list was read at the old retire head in cycle
+       1. The retiring micro-op's tag is handed out again while r3 still maps
+       to it.
+     - serious
+     - Retirements in the flush cycle count. A full flush reads the free list
+       in cycle 2 at the updated retire head, and the first group is renamed
+       in cycle 4, within the limit.
+     - bench run ``full_flush`` (retirement in the flush cycle)
+   * - C2
+     - A squashed multiply writes back after its tag was allocated again, and
+       clears the new owner's busy bit.
+     - serious
+     - The interface note limits squashed writebacks to cycle 2 after the
+       flush. The earliest set of a reused tag is at edge 5, and set wins over
+       clear at one edge.
+     - bench run ``flush_storm`` (late writebacks of squashed work)
+   * - C3
+     - The group loaded into S5 at the flush edge is dropped. Dispatch never
+       sees it, so its credit is lost, and 16 flushes hang the block.
+     - serious
+     - The renamer adds the dropped group's credit back to its counter.
+     - bench run ``flush_storm`` with a two-deep dispatch buffer
+   * - C4
+     - A wrong-path group waiting at the decode pins during a flush is accepted
+       afterwards as new-path work, and payload pairing slips by one.
+     - serious
+     - Decode withdraws its offer at a flush. Groups accepted up to the flush
+       cycle are discarded, and the cycle after it is the first of the new
+       path.
+     - bench run ``flush_storm`` (decode offers at the flush)
+   * - C5
+     - Credits granted in the first cycles after ``rst_n`` rises are lost
+       while the internal reset still clears the counter.
+     - serious
+     - New output ``dsp_credit_ready``. Dispatch grants only while it is high.
+     - bench run ``reset_core`` with a two-deep dispatch buffer
+   * - C6
+     - A core reset clears the word and the acknowledge while the
+       acknowledge crosses, so a cleared word is acknowledged. After the
+       reset the core answers the old request again, and that acknowledge
+       completes the next read with the old address's data.
+     - serious
+     - The holding register is not reset, the core reset outlasts five
+       ``reg_clk`` cycles, and the ``reg_clk`` side waits for four cycles of
+       idle acknowledge before a new request.
+     - bench run ``reset_core`` (reset in every phase of a transfer);
+       register-port unit test

@@ -1,0 +1,308 @@
+Eisack-REN renamer specification
+================================
+
+The renamer is the rename stage of the core. It takes up to eight micro-ops a
+cycle from decode, maps their architectural registers and flag groups to
+physical tags, and sends the renamed group to dispatch. It runs at 800 MHz at
+the slow corner (SS, 0.63 V, 100 C) on ASAP7 with the yield-approved cell
+list. The ports, the renaming rules and the register map are specified in the
+interface note (doc/interface.rst). This note is the plan: the
+microarchitecture, the memories, the clocking, the floorplan and the budgets
+behind them.
+
+Function
+--------
+
+- The speculative map and the retirement map hold 34 entries of 9-bit tags in
+  flops: 32 general registers, ``cf`` and ``oszap``.
+- Every writing micro-op takes one tag from the free list. The free list holds
+  ``NUM_PREGS`` - 34 tags after reset.
+- A group may take one branch snapshot. Up to 64 snapshots are held, each with
+  the 306-bit map and the 10-bit free-list head just after its slot.
+- The busy table holds one bit per tag and answers 24 source reads a cycle.
+- Retire updates the retirement map, advances the retire head and returns up
+  to eight freed tags a cycle.
+- A branch flush restores a snapshot. A full flush restores the retired state.
+
+``NUM_PREGS`` is 384 by default. Any value from 320 to 512 is legal and keeps
+9-bit tags and the one-group-a-cycle rate. The value used for the block is
+chosen from the first synthesis so that the block comes nearest 50,000
+instances (runs/).
+
+Pipeline
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Register
+     - Work in the cycle after it
+   * - S1
+     - Two-entry skid buffer under the decode pins
+     - Comparator matrix (``ren_dep``)
+   * - S2
+     - Group with its dependency vectors and tag counts
+     - Tag allocation, map update, source lookup, snapshot value (MAP)
+   * - S3
+     - Renamed group
+     - Snapshot write, busy set for the new tags
+   * - S4
+     - Renamed group waiting for a credit
+     - Busy read with writeback bypass, field zeroing
+   * - S5
+     - Dispatch register under the pins
+     - Group at the dispatch pins for one cycle
+
+A group transferred on decode in cycle n is at the dispatch pins in cycle n+5.
+The only loop between groups is in MAP: the free-list window, the map's next
+value and the snapshot allocation pointer. The comparator matrix uses only the
+group's own fields, so it is kept in S1 to S2, outside the loop. A group waits
+for a credit in S4, where the busy read repeats every cycle, so the ready bits
+at dispatch always miss the same two cycles of writebacks (review finding R1).
+
+Backpressure runs from S5 to S1. A group leaves S2 only when the free list
+shows enough tags, a snapshot is free if it wants one, no restore is running
+and S3 can take it.
+
+Free list
+---------
+
+The free list is a circular queue of 896 tag positions over two
+``fakeregfile_64x64`` macros, seven 9-bit tags to a 64-bit row. Row r lies in
+macro r mod 2 at address r/2, so two consecutive rows are in different
+macros. Each pointer is kept as a 7-bit row and a 3-bit offset (0 to 6), which
+avoids any divide by seven. Eight positions from any head span exactly two
+consecutive rows.
+
+- Head: next position to allocate. Retire head: oldest position still held
+  by an unretired micro-op. Tail: next position to write.
+- Returned tags are merged with a staging row of at most six tags in flops.
+  Every full row is written, up to two a cycle, one into each macro, so eight
+  returned tags a cycle never overflow the staging row (review finding R2).
+- A prefetch buffer in flops holds the rows at the head, so that eight tags are
+  ready every cycle across the macro read latency. A position that is still in
+  the staging row is read from it.
+- 896 positions exceed ``NUM_PREGS``, so the tail never reaches the retire
+  head.
+- At reset whole rows of tags 34 upwards are written, two a cycle, and the
+  remainder stays in the staging row (review finding R8). At ``NUM_PREGS`` =
+  512 this takes 35 cycles.
+
+Snapshots
+---------
+
+The 306-bit map part of each snapshot is held in eleven ``fakeram7_64x28``
+macros, 28 bits each with two spare. The heads are held in flops, so a branch
+flush can start the free-list read in the same cycle as the snapshot read.
+Snapshots are allocated and released in order. A branch flush releases every
+snapshot younger than the one it restores. A full flush releases all of them
+(review finding R4).
+
+Flush recovery
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Branch flush
+     - Full flush
+   * - 1
+     - Flush registered
+     - Flush and the same cycle's retirements registered
+   * - 2
+     - Groups in S1 to S4 discarded. Snapshot and free-list rows captured by
+       the macros.
+     - Groups discarded. Retirement map and retire head updated.
+   * - 3
+     - Map, head and prefetch buffer loaded
+     - Free-list rows captured at the updated retire head
+   * - 4
+     -
+     - Map, head and prefetch buffer loaded
+
+A full flush reads the free list one cycle later than a branch flush, because
+a retirement in the flush cycle moves the retire head at edge 2. Reading
+before that edge would hand out the retiring micro-op's tag again while the
+retirement map still names it. The full flush therefore takes four cycles,
+which is the specification's limit.
+
+The group that enters S5 at edge 1 is dropped by the registered flush, and its
+credit is added back to the counter, because dispatch never sees it and cannot
+return it. Decode withdraws its offer on a flush, and every group accepted up
+to the flush cycle is discarded.
+
+A squashed micro-op's writeback may still arrive up to cycle 2 after the
+flush. The first tag freed by the flush can be set busy again at edge 5, and a
+registered writeback clears its bit two edges after the pins, so the last
+allowed writeback lands at edge 4, one edge ahead of the set.
+
+Register port
+-------------
+
+The register port is a four-phase handshake in the ``reg_clk`` domain. The
+request level crosses to ``clk`` through a two-flop synchronizer, the core
+captures the word in a holding register and raises its acknowledge level,
+which crosses back. ``reg_rdata`` and ``reg_ack`` are ``reg_clk`` flops.
+
+- The holding register is not reset, so an acknowledge already in flight
+  during a core reset still returns the word captured for its request.
+- The core reset lasts at least 64 ``clk`` cycles, longer than five
+  ``reg_clk`` cycles, so that acknowledge reaches ``reg_clk`` while the core is
+  still held.
+- After ``reg_ack`` falls, the ``reg_clk`` side takes no new request until it
+  has seen the returned acknowledge low for four cycles. A stale acknowledge
+  from a core that answered the old request again after its reset therefore
+  cannot complete a later read.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Registers
+   * - ``clk``
+     - 1.25 ns
+     - Everything but the register port's ``reg_clk`` half
+   * - ``reg_clk``
+     - 10 ns, asynchronous
+     - Register-port request, address, acknowledge and read data
+
+The two clocks are unrelated. The only paths between them are the
+synchronized request and acknowledge levels and the held address and data
+words. Each is bounded to one ``clk`` period with ``set_max_delay
+-ignore_clock_latency``, and the held words are stable for at least two cycles
+of the receiving clock before they are sampled.
+
+Each reset enters through ``ren_reset_sync``: asserted asynchronously,
+released after two flops. The rest of each domain uses a synchronous reset
+from that output, because no ASAP7 scan flop has an asynchronous reset.
+``dec_ready``, ``dsp_valid`` and ``dsp_credit_ready`` are also gated by the
+synchronizer's output, so no transfer completes in the first cycle of a reset
+(review finding R9).
+
+Interior pipeline banks may be clock-gated with the kit's ICG cell through
+``ren_clock_gate``. Its test enable is ``scan_en`` and its enable is forced on
+during reset. Port banks (S1, S5, writeback, retire and flush registers) use
+plain enables on the ungated tree, so that every port register hangs on one
+balanced tree (review finding R11).
+
+Test
+----
+
+Full scan: every flop but the two in each reset synchronizer is swapped for an
+``SDFHx*`` flop after synthesis. The chains are stitched by clock domain and
+by location, 400 flops at most, and none ends on a synchronizer's first stage.
+The block has 24 chains (``scan_in[23:0]``, ``scan_out[23:0]``), which holds
+9,600 flops, against about 6,500 at ``NUM_PREGS`` = 384. The macros are not
+scanned. ``SDFHx*`` has only an inverted output, so data inverts along a
+chain.
+
+Floorplan
+---------
+
+Data enters and leaves on the south edge, so the logic is arranged in bands
+that step away from it.
+
+- South band: each slot's S1 and S5 registers under its pins, slot 0 at the
+  west. Writeback, retire and flush registers at the east end.
+- Middle: dependency matrix, map, allocation and busy table as one compact
+  region, because the 24 read ports and the busy selects must not spread
+  along the edge.
+- East: retirement map and free-list staging beside the retire registers, with
+  the two free-list macros stacked against the east edge north of them, pins
+  facing west.
+- North: the eleven snapshot macros in two rows against the north edge,
+  centred over the map and mirrored in pairs so that two pin edges share a
+  channel. The register port, its synchronizers, the clock, reset and scan
+  pins sit on the north edge west of the macros.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Derivation
+   * - Macro area
+     - 1,434 um2
+     - 11 x 14.63 x 6.0 + 2 x 8.36 x 28.0
+   * - Cell area
+     - about 6,500 um2
+     - first estimate, replaced by the synthesis count in runs/
+   * - Core area
+     - about 15,000 um2
+     - (6,500 + 1,434) / 0.53
+   * - Core outline
+     - about 173 x 87 um
+     - 2:1, long side south
+   * - South pins
+     - 1,035
+     - 8 x (30 + 58) slot bits, 11 group bits, 80 writeback, 232 retire,
+       8 flush
+   * - South pin pitch
+     - 0.17 um
+     - 173 um over 1,035 pins, on M5 and M7 alternately
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+     - Left inside the block at 1.25 ns
+   * - Decode pins to S1
+     - 560 ps outside
+     - 650 ps after 40 ps uncertainty
+   * - Writeback and flush pins to their registers
+     - 680 ps outside
+     - 530 ps
+   * - Retire pins to their registers
+     - 500 ps outside
+     - 710 ps
+   * - S5 to dispatch pins
+     - 625 ps outside
+     - 585 ps
+   * - Register port
+     - 4 ns outside, 10 ns period
+     - 6 ns
+
+Every input port is registered at once and every output comes from a flop
+(``dec_ready``, ``dsp_valid`` and ``dsp_credit_ready`` through one AND gate
+with the reset), so the port budgets are met with wide margins and the stages
+inside carry the real timing.
+
+Power
+-----
+
+The grid uses M1 and M2 rails, sparse straps to tie them, and a mesh on M8 and
+M9 with the block's power pins on M9. The static drop limit is 2% of 0.63 V
+per rail, 12.6 mV. The macros draw 2 mW each for the eleven 64x28 and 3.5 mW
+each for the two 64x64, 29 mW in all. The mesh pitch is set from that and from
+the logic's power on the workload.
+
+Cell list
+---------
+
+The block uses only the yield-approved list, which is built by script from
+the installed kit (doc/cell_list.rst). LVT is used for flops, clock cells and
+most logic. SLVT is used only where slack needs it, at most 28% of instances.
+
+Verification
+------------
+
+- A SystemVerilog reference model predicts every dispatched field and the
+  register words from this specification and the interface note.
+- The self-checking top-level testbench drives decode, writeback, retire,
+  flush, credits and the register port, and checks every field. Its workload
+  run prints the throughput, the latency and the flush recovery figures.
+- Project simulations run the testbench at ``NUM_PREGS`` 320 and 512 and a
+  four-state reset simulation in Icarus.
