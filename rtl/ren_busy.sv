@@ -1,0 +1,81 @@
+// Busy bit of every physical register, read with a bypass of the registered writebacks.
+module ren_busy #(
+  parameter int NUM_PREGS = 384
+) (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic [7:0]   set_valid,
+  input  logic [71:0]  set_tag,
+  input  logic [7:0]   clear_valid,
+  input  logic [71:0]  clear_tag,
+  input  logic [215:0] read_tag,     // S3 sources
+  output logic [23:0]  read_busy,    // busy after this edge
+  input  logic [215:0] hold_tag,     // S4 sources
+  output logic [23:0]  hold_written  // named by a registered writeback this cycle
+);
+
+  logic [NUM_PREGS-1:0] busy_q;
+  logic [NUM_PREGS-1:0] set_hit;
+  logic [NUM_PREGS-1:0] clear_hit;
+  logic [NUM_PREGS-1:0] busy_next;
+  logic [511:0]         busy_padded;
+  logic [23:0]          set_decode [8];    // three one-hot groups of three tag bits
+  logic [23:0]          clear_decode [8];
+
+  // TAG PREDECODE
+  always_comb begin
+    for (int port = 0; port < 8; port++) begin
+      set_decode[port] = '0;
+      clear_decode[port] = '0;
+      for (int group = 0; group < 3; group++) begin
+        set_decode[port][8*group + 32'(set_tag[9*port + 3*group +: 3])] = set_valid[port];
+        clear_decode[port][8*group + 32'(clear_tag[9*port + 3*group +: 3])] = clear_valid[port];
+      end
+    end
+  end
+
+  // SET AND CLEAR PER TAG
+  always_comb begin
+    for (int tag = 0; tag < NUM_PREGS; tag++) begin
+      set_hit[tag] = 1'b0;
+      clear_hit[tag] = 1'b0;
+      for (int port = 0; port < 8; port++) begin
+        set_hit[tag] = set_hit[tag] | (set_decode[port][tag % 8] & set_decode[port][8 + (tag / 8) % 8] & set_decode[port][16 + tag / 64]);
+        clear_hit[tag] = clear_hit[tag] | (clear_decode[port][tag % 8] & clear_decode[port][8 + (tag / 8) % 8] & clear_decode[port][16 + tag / 64]);
+      end
+    end
+  end
+
+  // Set wins over clear, because a writeback can only name a tag's previous life.
+  assign busy_next = set_hit | (busy_q & ~clear_hit);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      busy_q <= '0;
+    end else begin
+      busy_q <= busy_next;
+    end
+  end
+
+  // S3 READS
+  // Reading the next state takes in the writebacks that clear at this edge,
+  // so the S4 copy only has to follow the writebacks registered after it.
+  assign busy_padded = 512'(busy_next);
+
+  always_comb begin
+    for (int port = 0; port < 24; port++) begin
+      read_busy[port] = busy_padded[read_tag[9*port +: 9]];
+    end
+  end
+
+  // S4 WRITEBACK MATCH
+  always_comb begin
+    for (int port = 0; port < 24; port++) begin
+      hold_written[port] = 1'b0;
+      for (int lane = 0; lane < 8; lane++) begin
+        hold_written[port] = hold_written[port] | (clear_valid[lane] & (clear_tag[9*lane +: 9] == hold_tag[9*port +: 9]));
+      end
+    end
+  end
+
+endmodule

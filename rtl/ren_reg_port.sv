@@ -1,0 +1,178 @@
+// Register port with its crossing between reg_clk and the core clock.
+module ren_reg_port #(
+  parameter int NUM_PREGS = 384
+) (
+  input  logic         reg_clk,
+  input  logic         reg_rst,
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         reg_req,
+  input  logic [7:0]   reg_addr,
+  output logic         reg_ack,
+  output logic [31:0]  reg_rdata,
+  input  logic [305:0] spec_map,
+  input  logic [305:0] retire_map,
+  input  logic         count_group,
+  input  logic [3:0]   count_uops,
+  input  logic         stall_tag,
+  input  logic         stall_snapshot,
+  input  logic         stall_credit,
+  input  logic         stall_flush,
+  input  logic [9:0]   free_tags,
+  input  logic [6:0]   free_snapshots
+);
+
+  localparam logic [1:0] SETTLE = 2'd0;
+  localparam logic [1:0] IDLE = 2'd1;
+  localparam logic [1:0] REQUEST = 2'd2;
+  localparam logic [1:0] ACKNOWLEDGE = 2'd3;
+
+  logic        cross_request;   // reg_clk level, synchronized into clk
+  logic [7:0]  cross_address;   // held while cross_request is high
+  logic        core_request;
+  logic        core_ack;        // clk level, synchronized into reg_clk
+  logic        ack_seen;
+  logic [31:0] hold_word;       // read by reg_clk only while ack_seen is high
+
+  // REGISTER CLOCK SIDE
+  // After every transfer and after reg_rst the request stays low until the
+  // returned acknowledge has been low for four cycles in a row. An
+  // acknowledge that the core raises again after its own reset is then
+  // gone before the next request can see it.
+  logic [1:0] reg_state;
+  logic [1:0] low_count;
+
+  ren_sync u_ack_sync (
+    .clk(reg_clk),
+    .rst(reg_rst),
+    .d  (core_ack),
+    .q  (ack_seen)
+  );
+
+  always_ff @(posedge reg_clk) begin
+    if (reg_rst) begin
+      reg_state <= SETTLE;
+      low_count <= '0;
+      cross_request <= 1'b0;
+      reg_ack <= 1'b0;
+      reg_rdata <= '0;
+    end else begin
+      case (reg_state)
+        SETTLE: begin
+          if (ack_seen) begin
+            low_count <= '0;
+          end else if (low_count == 2'd3) begin
+            low_count <= '0;
+            reg_state <= IDLE;
+          end else begin
+            low_count <= low_count + 2'd1;
+          end
+        end
+        IDLE: begin
+          if (reg_req) begin
+            cross_request <= 1'b1;
+            reg_state <= REQUEST;
+          end
+        end
+        REQUEST: begin
+          if (ack_seen) begin
+            reg_rdata <= hold_word;
+            reg_ack <= 1'b1;
+            reg_state <= ACKNOWLEDGE;
+          end
+        end
+        default: begin
+          if (!reg_req) begin
+            reg_ack <= 1'b0;
+            cross_request <= 1'b0;
+            reg_state <= SETTLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge reg_clk) begin
+    if (reg_state == IDLE) begin
+      cross_address <= reg_addr;
+    end
+  end
+
+  // CORE SIDE
+  ren_sync u_request_sync (
+    .clk(clk),
+    .rst(rst),
+    .d  (cross_request),
+    .q  (core_request)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      core_ack <= 1'b0;
+    end else begin
+      core_ack <= core_request;
+    end
+  end
+
+  // The holding register has no reset, so a word already acknowledged
+  // survives a core reset that cuts the acknowledge short.
+  logic [31:0] word;
+
+  always_ff @(posedge clk) begin
+    if (!rst && core_request && !core_ack) begin
+      hold_word <= word;
+    end
+  end
+
+  // COUNTERS
+  logic [31:0] groups;
+  logic [31:0] uops;
+  logic [31:0] tag_stalls;
+  logic [31:0] snapshot_stalls;
+  logic [31:0] credit_stalls;
+  logic [31:0] flush_stalls;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      groups <= '0;
+      uops <= '0;
+      tag_stalls <= '0;
+      snapshot_stalls <= '0;
+      credit_stalls <= '0;
+      flush_stalls <= '0;
+    end else begin
+      groups <= groups + {31'd0, count_group};
+      uops <= uops + {28'd0, count_uops};
+      tag_stalls <= tag_stalls + {31'd0, stall_tag};
+      snapshot_stalls <= snapshot_stalls + {31'd0, stall_snapshot};
+      credit_stalls <= credit_stalls + {31'd0, stall_credit};
+      flush_stalls <= flush_stalls + {31'd0, stall_flush};
+    end
+  end
+
+  // READ SELECT
+  always_comb begin
+    word = '0;
+    for (int e = 0; e < 34; e++) begin
+      if (cross_address == 8'(e)) begin
+        word = {23'd0, spec_map[9*e +: 9]};
+      end
+      if (cross_address == 8'(64 + e)) begin
+        word = {23'd0, retire_map[9*e +: 9]};
+      end
+    end
+    case (cross_address)
+      8'h80: word = groups;
+      8'h81: word = uops;
+      8'h82: word = tag_stalls;
+      8'h83: word = snapshot_stalls;
+      8'h84: word = credit_stalls;
+      8'h85: word = flush_stalls;
+      8'h86: word = {22'd0, free_tags};
+      8'h87: word = {25'd0, free_snapshots};
+      8'h88: word = 32'(NUM_PREGS);
+      default: ;
+    endcase
+  end
+
+endmodule
