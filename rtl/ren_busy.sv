@@ -17,6 +17,7 @@ module ren_busy #(
   logic [NUM_PREGS-1:0] busy_q;
   logic [NUM_PREGS-1:0] set_hit;
   logic [NUM_PREGS-1:0] clear_hit;
+  logic [NUM_PREGS-1:0] busy_cleared;
   logic [NUM_PREGS-1:0] busy_next;
   logic [511:0]         busy_padded;
   logic [23:0]          set_decode [8];    // three one-hot groups of three tag bits
@@ -47,7 +48,8 @@ module ren_busy #(
   end
 
   // Set wins over clear, because a writeback can only name a tag's previous life.
-  assign busy_next = set_hit | (busy_q & ~clear_hit);
+  assign busy_cleared = busy_q & ~clear_hit;
+  assign busy_next = set_hit | busy_cleared;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -58,9 +60,11 @@ module ren_busy #(
   end
 
   // S3 READS
-  // Reading the next state takes in the writebacks that clear at this edge,
-  // so the S4 copy only has to follow the writebacks registered after it.
-  assign busy_padded = 512'(busy_next);
+  // The read includes the writebacks that clear at this edge, so the S4 copy
+  // only follows those registered after it. It leaves out the sets of this
+  // edge, which belong to the reading group itself and keep the slow stall
+  // logic off the read path.
+  assign busy_padded = 512'(busy_cleared);
 
   always_comb begin
     for (int port = 0; port < 24; port++) begin

@@ -108,15 +108,18 @@ module ren_dep (
   end
 
   // TAG POSITIONS
+  // The snapshot count is selected by the one-hot snapshot slot, not counted
+  // through snapshot_range, to keep the prefix OR out of this path.
   always_comb begin
     logic [3:0] position;
+    snapshot_tag_count = 4'd0;
     for (int slot = 0; slot < 8; slot++) begin
       position = count_ones(tag_writer & (8'hff >> (8 - slot)));
       tag_index[8*slot +: 8] = 8'(tag_writer[slot]) << position;
+      snapshot_tag_count = snapshot_tag_count | ({4{snapshot_slot[slot]}} & (position + {3'd0, tag_writer[slot]}));
     end
   end
 
   assign tag_count = count_ones(tag_writer);
-  assign snapshot_tag_count = count_ones(tag_writer & snapshot_range);
 
 endmodule

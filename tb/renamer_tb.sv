@@ -1109,10 +1109,15 @@ module renamer_tb;
       list = "";
       foreach (rd_values[i])
         list = {list, $sformatf(" %0d", rd_values[i])};
-      fail($sformatf("register 0x%02h read %0d, expected%s%s%s", rd_addr, data,
-                     rd_expect >= 0 ? $sformatf(" %0d", rd_expect) : "",
-                     kind == K_COUNT ? $sformatf(" %0d to %0d", rd_low, rd_high) : list,
-                     rd_inexact ? " (or any legal value)" : ""));
+      if (rd_expect >= 0)
+        list = $sformatf(" %0d", rd_expect);
+      else if (kind == K_COUNT)
+        list = $sformatf(" %0d to %0d", rd_low, rd_high);
+      else if (kind == K_STALL)
+        list = " a count that never falls and stays below the cycles since reset";
+      else if (rd_inexact)
+        list = {list, " or any legal value"};
+      fail($sformatf("register 0x%02h read %0d, expected%s", rd_addr, data, list));
     end
     rd_expect = -1;
   endtask
@@ -1882,6 +1887,43 @@ module renamer_tb;
     branch_flush_permille = 10;
     start_traffic();
     cycles(200);
+
+    // stalls of every kind, then a reset that clears every counter
+    snap_pct      = 100;
+    slot_pct      = 30;
+    hold_branches = 1;
+    cycles(250);
+    hold_branches = 0;
+    snap_pct      = 20;
+    slot_pct      = 85;
+    cycles(50);
+    drain_hold = 1;
+    cycles(60);
+    drain_hold = 0;
+    hold_free  = 1;
+    for (int wait_cycles = 0; wait_cycles < 400 && model.free_tags() > 10; wait_cycles++)
+      cycles(1);
+    cycles(30);
+    hold_free   = 0;
+    force_flush = 1;
+    cycles(50);
+    reg_random = 0;
+    for (int a = 'h80; a <= 'h85; a++) begin
+      reg_read(a);
+      if (last_read_data == 0)
+        fail($sformatf("register 0x%02h still 0 before the reset that must clear it", a));
+    end
+    decode_hold = 1;
+    reg_random  = 0;
+    core_reset_pulse();
+    wait (fill_done);
+    cycles(5);
+    for (int a = 'h80; a <= 'h85; a++)
+      reg_read(a, 0);
+    decode_hold = 0;
+    reg_random  = 1;
+    cycles(100);
+
     for (int i = 0; i < 8; i++) begin
       case (i)
         0: wait_reg_phase(1, 0);
