@@ -73,7 +73,8 @@ found by our own work get rows after these.
        overwritten with stale slots, and a mapped tag is handed out twice.
      - minor
      - Only whole rows are written at reset, the rest stays in staging.
-     - project simulation at ``NUM_PREGS`` 320 and 512; free-list unit test
+     - the testbench at the block's ``NUM_PREGS`` of 320, a project
+       simulation at 384 and 512, and the free-list unit test at all three
    * - R9
      - ``dec_ready`` and ``dsp_valid`` from synchronous-reset flops complete a
        transfer in the first reset cycle, and a valid bit behind a closed

@@ -41,8 +41,8 @@ Clocks and resets
      - in
      - Register-port reset, active low, asserted asynchronously
 
-Parameter ``NUM_PREGS`` sets the number of physical registers (default 384,
-legal 320 to 512). Tags are 9 bits for every legal value.
+Parameter ``NUM_PREGS`` sets the number of physical registers (320 in this
+block, legal 320 to 512). Tags are 9 bits for every legal value.
 
 Decode
 ------

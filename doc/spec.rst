@@ -24,10 +24,12 @@ Function
   to eight freed tags a cycle.
 - A branch flush restores a snapshot. A full flush restores the retired state.
 
-``NUM_PREGS`` is 384 by default. Any value from 320 to 512 is legal and keeps
-9-bit tags and the one-group-a-cycle rate. The value used for the block is
-chosen from the first synthesis so that the block comes nearest 50,000
-instances (runs/).
+Any value of ``NUM_PREGS`` from 320 to 512 is legal and keeps 9-bit tags and
+the one-group-a-cycle rate. The block is built with 320, the legal value that
+comes nearest 50,000 instances. The first synthesis gave 93,595 cells at 384
+and 89,349 at 320, so no legal value reaches the planned size. The busy
+table's 24 selects and 16 set and clear decoders and the map's 24 read ports
+cost far more than the first estimate (runs/).
 
 Pipeline
 --------
@@ -198,7 +200,7 @@ Full scan: every flop but the two in each reset synchronizer is swapped for an
 ``SDFHx*`` flop after synthesis. The chains are stitched by clock domain and
 by location, 400 flops at most, and none ends on a synchronizer's first stage.
 The block has 24 chains (``scan_in[23:0]``, ``scan_out[23:0]``), which holds
-9,600 flops, against about 6,500 at ``NUM_PREGS`` = 384. The macros are not
+9,600 flops, against about 6,000 in the block. The macros are not
 scanned. ``SDFHx*`` has only an inverted output, so data inverts along a
 chain.
 
@@ -304,5 +306,6 @@ Verification
 - The self-checking top-level testbench drives decode, writeback, retire,
   flush, credits and the register port, and checks every field. Its workload
   run prints the throughput, the latency and the flush recovery figures.
-- Project simulations run the testbench at ``NUM_PREGS`` 320 and 512 and a
+- The sign-off testbench runs at ``NUM_PREGS`` = 320. Project simulations run it
+  at 384 and 512 and a
   four-state reset simulation in Icarus.

@@ -1,6 +1,6 @@
 // Busy bit of every physical register, read with a bypass of the registered writebacks.
 module ren_busy #(
-  parameter int NUM_PREGS = 384
+  parameter int NUM_PREGS = 320
 ) (
   input  logic         clk,
   input  logic         rst,

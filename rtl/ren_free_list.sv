@@ -1,6 +1,6 @@
 // Free list of physical tags, with the allocation window for the MAP stage.
 module ren_free_list #(
-  parameter int NUM_PREGS = 384
+  parameter int NUM_PREGS = 320
 ) (
   input  logic        clk,
   input  logic        rst,

@@ -1,6 +1,6 @@
 // Register port with its crossing between reg_clk and the core clock.
 module ren_reg_port #(
-  parameter int NUM_PREGS = 384
+  parameter int NUM_PREGS = 320
 ) (
   input  logic         reg_clk,
   input  logic         reg_rst,

@@ -1,6 +1,6 @@
 // Eight-wide integer renamer of the x86 core, five stages from decode to dispatch.
 module renamer #(
-  parameter int NUM_PREGS = 384
+  parameter int NUM_PREGS = 320
 ) (
   input  logic         clk,
   input  logic         rst_n,

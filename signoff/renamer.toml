@@ -15,6 +15,38 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# PORT BUDGETS NOT IN THE SPECIFICATION
+# The scan ports have no stated budget. In capture they get half a period of
+# their chain's clock, and in shift every port gets 40% of the 10 ns period,
+# as the register port has in capture.
+[[timing.port]]
+name = "scan_in[23]"
+modes = ["func"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "scan_out[23]"
+modes = ["func"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.625]
+output_ns = [0.0, 0.625]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# A neighbour's BUFx4 drives every input, and every output sees about 4 fF.
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
 [[macro]]
 name = "fakeram7_64x28"
 model = ["tb/models/fakeram7_64x28.sv"]

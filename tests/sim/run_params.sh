@@ -13,7 +13,7 @@ mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("des
 models=(tb/models/*.sv)
 
 failed=0
-for num_pregs in 320 512; do
+for num_pregs in 384 512; do
   out=build/tb/params_$num_pregs
   mkdir -p "$out"
 

@@ -1,0 +1,142 @@
+source flow/load.tcl
+
+read_verilog $results/1_synth.v
+link_design renamer
+
+# OUTLINE
+# The core holds the synthesized cells and the macros at 53%, in a 2:1
+# rectangle of whole rows. The die adds 1.08 um at the sides and 0.54 um at
+# top and bottom, so it is 2:1 as well and the edge rails keep their vias.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set utilization 0.53
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set height [expr {ceil(sqrt($core_area / 2.0) / 0.27) * 0.27}]
+set width [expr {2.0 * $height}]
+set margin_x 1.08
+set margin_y 0.54
+set core_left $margin_x
+set core_bottom $margin_y
+set core_right [expr {$margin_x + $width}]
+set core_top [expr {$margin_y + $height}]
+initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 [expr {$core_right + $margin_x}] [expr {$core_top + $margin_y}]] \
+    -core_area [list $core_left $core_bottom $core_right $core_top]
+source $platform/openRoad/make_tracks.tcl
+source flow/design.tcl
+puts [format "cells %.1f um2, macros %.1f um2, core %.2f x %.2f um" $cell_area $macro_area $width $height]
+
+# ABC BUFFERS
+# The core is sized with ABC's fanout buffers in, which leaves room for the
+# repair buffers of placement. The buffers themselves are taken out, and
+# placement buffers again from placed wires. Tie cells are split first, so
+# that no tie is left driving a removed buffer's loads.
+repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_L/H
+remove_buffers
+
+# MACRO PLACEMENT
+# Macro pins sit 0.108 um above the macro's origin, so every origin is kept
+# on the 0.048 um M4 grid, a few nm short of the core edge.
+proc on_m4_grid {y} {
+    return [expr {floor($y / 0.048) * 0.048}]
+}
+
+proc macros_of {block master} {
+    set found {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $master} {
+            lappend found [list [$inst getName] $inst]
+        }
+    }
+    return [lmap entry [lsort -dictionary -index 0 $found] {lindex $entry 1}]
+}
+
+proc place_at {inst x y orient} {
+    global dbu
+    $inst setOrient $orient
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus FIRM
+}
+
+# SNAPSHOT MACROS
+# Two rows against the north edge, centred. Each pair faces one channel: the
+# west macro is mirrored (pins east), the east one is not (pins west).
+set channel 8.64
+set halo 1.08
+set snapshot_macros [macros_of $block fakeram7_64x28]
+set ram_width 14.63
+set ram_height 6.0
+set east_offset [expr {ceil(($ram_width + $channel) / 0.054) * 0.054}]
+set pair_width [expr {ceil(($east_offset + $ram_width) / 0.054) * 0.054}]
+set row_width [expr {3 * $pair_width}]
+set row_left [expr {$core_left + round(($width - $row_width) / 2.0 / 0.054) * 0.054}]
+set channels {}
+set index 0
+foreach macro $snapshot_macros {
+    set row [expr {$index / 6}]
+    set pair [expr {($index % 6) / 2}]
+    set pair_left [expr {$row_left + $pair * $pair_width}]
+    set y [on_m4_grid [expr {$core_top - ($row + 1) * $ram_height}]]
+    if {$index % 2 == 0} {
+        place_at $macro $pair_left $y MY
+    } else {
+        set x [expr {$pair_left + $east_offset}]
+        place_at $macro $x $y R0
+    }
+    if {$row == 0 && $index % 2 == 0} {
+        lappend channels [expr {$pair_left + $ram_width}]
+    }
+    incr index
+}
+set snapshot_bottom [on_m4_grid [expr {$core_top - 2 * $ram_height}]]
+
+# FREE-LIST MACROS
+# Stacked against the east edge from the north corner, pins facing west.
+set free_list_macros [macros_of $block fakeregfile_64x64]
+set regfile_width 8.36
+set regfile_height 28.0
+set x [expr {$core_left + floor(($width - $regfile_width) / 0.054) * 0.054}]
+set top $core_top
+foreach macro $free_list_macros {
+    set y [on_m4_grid [expr {$top - $regfile_height}]]
+    place_at $macro $x $y R0
+    set top $y
+}
+
+# CHANNEL BLOCKAGES
+# The placer would fill the pin channels with logic and leave the mouths to
+# overflow. Soft blockages keep global placement out, while repair and hold
+# buffers may still be placed there.
+set mouth 4.32
+foreach left $channels {
+    create_blockage -region [list $left [expr {$snapshot_bottom - $mouth}] [expr {$left + $east_offset - $ram_width}] $core_top] -soft
+}
+
+# ROWS AND TAPS
+# Rows stop one halo short of every macro. Taps go every 25 um, inside the
+# kit's 30 um reach.
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+    -halo_width_x $halo -halo_width_y $halo
+
+# PINS
+source flow/pins.tcl
+
+# POWER GRID
+source flow/pdn.tcl
+
+# SCAN FLOPS
+source flow/scan_swap.tcl
+
+write_db $results/2_floorplan.odb

@@ -1,0 +1,58 @@
+FLOW_THREADS := 8
+CELL_LIST_DIR := build/cell_list
+FLOW_RESULTS := build/renamer
+FLOW_REPORTS := $(FLOW_RESULTS)/reports
+FLOW_LOGS := $(FLOW_RESULTS)/logs
+ORFS_WORK := $(CURDIR)/$(FLOW_RESULTS)/orfs
+ORFS_NETLIST := $(ORFS_WORK)/results/asap7/renamer/base/1_2_yosys.v
+RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+OPENROAD_RUN := set -o pipefail; mkdir -p $(FLOW_LOGS); RESULTS_DIR=$(FLOW_RESULTS) REPORTS_DIR=$(FLOW_REPORTS) \
+	CELL_LIST_DIR=$(CELL_LIST_DIR) TMPDIR=/tmp openroad -threads $(FLOW_THREADS) -no_init -no_splash -exit
+
+.PHONY: cell-list synth floorplan place check-cells check-floorplan check-slvt ci-flow
+
+# CELL LIST
+cell-list: $(CELL_LIST_DIR)/dont_use.txt
+
+$(CELL_LIST_DIR)/dont_use.txt: scripts/cell_list.py
+	python3 scripts/cell_list.py build $(CELL_LIST_DIR)
+
+# SYNTHESIS
+synth: $(FLOW_RESULTS)/1_synth.v
+
+$(FLOW_RESULTS)/1_synth.v: $(RTL_FILES) flow/config.mk flow/renamer.sdc constraints/func.sdc $(CELL_LIST_DIR)/dont_use.txt
+	set -o pipefail; mkdir -p $(FLOW_LOGS); TMPDIR=/tmp $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+		WORK_HOME=$(ORFS_WORK) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$$(cat $(CELL_LIST_DIR)/dont_use.txt)" \
+		synth 2>&1 | tee $(FLOW_LOGS)/1_synth.log
+	cp $(ORFS_NETLIST) $@
+
+# FLOORPLAN, PINS, POWER GRID, TAPS AND SCAN FLOPS
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+
+pins/renamer.pins: pins/make_pin_order.py
+	python3 pins/make_pin_order.py $@
+
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.v pins/renamer.pins flow/load.tcl flow/floorplan.tcl \
+		flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl flow/renamer.sdc constraints/func.sdc
+	$(OPENROAD_RUN) flow/floorplan.tcl 2>&1 | tee $(FLOW_LOGS)/2_floorplan.log
+
+# PLACEMENT AND SCAN CHAINS
+place: $(FLOW_RESULTS)/3_place.odb
+
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/load.tcl flow/place.tcl flow/scan_stitch.tcl \
+		flow/renamer.sdc constraints/func.sdc
+	$(OPENROAD_RUN) flow/place.tcl 2>&1 | tee $(FLOW_LOGS)/3_place.log
+	python3 flow/layout_image.py $(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/3_place.png
+
+# CHECKS
+check-cells: $(CELL_LIST_DIR)/dont_use.txt
+	python3 scripts/cell_list.py check $(CELL_LIST_DIR) $(FLOW_RESULTS)/1_synth.v $(FLOW_RESULTS)/3_place.odb
+
+check-slvt: $(CELL_LIST_DIR)/dont_use.txt
+	python3 scripts/cell_list.py slvt $(CELL_LIST_DIR) $(FLOW_RESULTS)/3_place.odb
+
+check-floorplan:
+	$(OPENROAD_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_LOGS)/check_floorplan.log
+
+ci-flow: place
+	$(MAKE) check-cells check-slvt check-floorplan

@@ -1,0 +1,71 @@
+source flow/load.tcl
+
+read_db $results/2_floorplan.odb
+source flow/design.tcl
+
+# GLOBAL PLACEMENT
+# Target density sits ten points above the utilization that scan left.
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+set used 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set used [expr {$used + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+set density [expr {min(0.85, $used / $core_area + 0.10)}]
+puts [format "placement: utilization %.1f%%, target density %.2f" [expr {100.0 * $used / $core_area}] $density]
+global_placement -timing_driven -density $density -pad_left 1 -pad_right 1
+write_db $results/3_1_place_gp.odb
+
+# SCAN CHAINS
+source flow/scan_stitch.tcl
+estimate_parasitics -placement
+
+# PORT BUFFERS AND REPAIR
+buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
+repair_design
+repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_L/H
+global_connect
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# CONSTRAINTS
+# Every endpoint must be constrained. check_setup only reports, so its
+# findings stop the flow here.
+estimate_parasitics -placement
+utl::redirectStringBegin
+check_setup -verbose
+set setup_findings [string trim [utl::redirectStringEnd]]
+if {$setup_findings ne ""} {
+    puts $setup_findings
+    error "check_setup is not clean"
+}
+
+write_db $results/3_place.odb
+write_def $results/3_place.def
+
+# REPORTS
+utl::redirectFileBegin $reports/3_place_cells.rpt
+report_cell_usage -verbose
+utl::redirectFileEnd
+
+utl::redirectFileBegin $reports/3_place_setup.rpt
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1
+utl::redirectFileEnd
+
+utl::redirectFileBegin $reports/3_place_hold.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1
+utl::redirectFileEnd
+
+utl::redirectFileBegin $reports/3_place_electrical.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+utl::redirectFileEnd
+
+report_worst_slack -max
+report_tns
+report_design_area
