@@ -5,7 +5,7 @@ module renamer_tb;
 `ifdef REN_NUM_PREGS
   localparam int NUM_PREGS = `REN_NUM_PREGS;
 `else
-  localparam int NUM_PREGS = 384;
+  localparam int NUM_PREGS = 320;
 `endif
 
   localparam int MAX_ERRORS = 20;
