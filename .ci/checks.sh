@@ -35,6 +35,8 @@ signoff_partial() {
 # FUNCTION
 step lock signoff lock
 step bench signoff_partial signoff run signoff/renamer.toml -j 8 --only lock,design,bench --out build/signoff/ci_bench
+step mutants signoff_partial signoff run signoff/renamer.toml -j 8 --only mutants --out build/signoff/ci_mutants
+step unit bash tests/unit/run.sh
 
 # FLOW THROUGH GLOBAL PLACEMENT
 step flow make ci-flow

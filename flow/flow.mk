@@ -9,18 +9,29 @@ RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('des
 OPENROAD_RUN := set -o pipefail; mkdir -p $(FLOW_LOGS); RESULTS_DIR=$(FLOW_RESULTS) REPORTS_DIR=$(FLOW_REPORTS) \
 	CELL_LIST_DIR=$(CELL_LIST_DIR) TMPDIR=/tmp openroad -threads $(FLOW_THREADS) -no_init -no_splash -exit
 
-.PHONY: cell-list synth floorplan place check-cells check-floorplan check-slvt ci-flow
+.PHONY: cell-list synth floorplan place check-cells check-floorplan check-slvt ci-flow FORCE_HASH
+
+# CONTENT STAMPS
+# A stage depends on the checksums of its sources, which are rewritten only
+# when the content changes, so a fresh checkout with a kept build/ redoes only
+# the stages whose inputs really changed.
+HASH_DIR := build/hash
+hashed = $(addprefix $(HASH_DIR)/,$(addsuffix .sha,$(1)))
+
+$(HASH_DIR)/%.sha: % FORCE_HASH
+	@mkdir -p $(dir $@); sha256sum $< > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # CELL LIST
 cell-list: $(CELL_LIST_DIR)/dont_use.txt
 
-$(CELL_LIST_DIR)/dont_use.txt: scripts/cell_list.py
+$(CELL_LIST_DIR)/dont_use.txt: $(call hashed,scripts/cell_list.py)
 	python3 scripts/cell_list.py build $(CELL_LIST_DIR)
 
 # SYNTHESIS
 synth: $(FLOW_RESULTS)/1_synth.v
 
-$(FLOW_RESULTS)/1_synth.v: $(RTL_FILES) flow/config.mk flow/renamer.sdc constraints/func.sdc $(CELL_LIST_DIR)/dont_use.txt
+$(FLOW_RESULTS)/1_synth.v: $(call hashed,$(RTL_FILES) design.json flow/config.mk flow/renamer.sdc constraints/func.sdc) \
+		$(CELL_LIST_DIR)/dont_use.txt
 	set -o pipefail; mkdir -p $(FLOW_LOGS); TMPDIR=/tmp $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 		WORK_HOME=$(ORFS_WORK) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$$(cat $(CELL_LIST_DIR)/dont_use.txt)" \
 		synth 2>&1 | tee $(FLOW_LOGS)/1_synth.log
@@ -29,18 +40,18 @@ $(FLOW_RESULTS)/1_synth.v: $(RTL_FILES) flow/config.mk flow/renamer.sdc constrai
 # FLOORPLAN, PINS, POWER GRID, TAPS AND SCAN FLOPS
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 
-pins/renamer.pins: pins/make_pin_order.py
+pins/renamer.pins: $(call hashed,pins/make_pin_order.py)
 	python3 pins/make_pin_order.py $@
 
-$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.v pins/renamer.pins flow/load.tcl flow/floorplan.tcl \
-		flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl flow/renamer.sdc constraints/func.sdc
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.v $(call hashed,pins/renamer.pins flow/load.tcl flow/design.tcl \
+		flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl flow/renamer.sdc constraints/func.sdc)
 	$(OPENROAD_RUN) flow/floorplan.tcl 2>&1 | tee $(FLOW_LOGS)/2_floorplan.log
 
 # PLACEMENT AND SCAN CHAINS
 place: $(FLOW_RESULTS)/3_place.odb
 
-$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/load.tcl flow/place.tcl flow/scan_stitch.tcl \
-		flow/renamer.sdc constraints/func.sdc
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(call hashed,flow/load.tcl flow/place.tcl flow/scan_stitch.tcl \
+		flow/layout_image.py flow/renamer.sdc constraints/func.sdc)
 	$(OPENROAD_RUN) flow/place.tcl 2>&1 | tee $(FLOW_LOGS)/3_place.log
 	python3 flow/layout_image.py $(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/3_place.png
 

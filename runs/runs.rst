@@ -1,0 +1,45 @@
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - r01
+     - synthesis, ``NUM_PREGS`` 384 and 320
+     -
+     -
+     -
+     -
+     -
+     - 9,739 and 9,284
+     - r01_first_synthesis.rst
+   * - r02
+     - placement, 384
+     - -1.3
+     - -1.3
+     - +13.9
+     - not routed
+     - not routed
+     - 10,392
+     - r02_first_placement.rst
+   * - r03
+     - placement, 320
+     - -7.6
+     - -27.5
+     - +7.2
+     - not routed
+     - not routed
+     - 9,884
+     - r03_placement_320.rst
+
+Slack is at SS with ideal clocks, 5% derates and the specification's
+uncertainty. Cell area leaves out the macros (1,434 um2).
