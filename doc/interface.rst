@@ -242,6 +242,11 @@ exactly one cycle, with ``dsp_valid`` high, and dispatch must take it.
 Every dispatch output other than ``dsp_credit_ready`` is 0 in a cycle where
 ``dsp_valid`` is low, and every field of a slot with ``dsp_uop_valid`` low is 0.
 
+Snapshot ids are handed out in order, modulo 64, starting at 0 after reset.
+After a branch flush to snapshot s the next id is s+1, and after a full flush
+it is the oldest id not yet released. Because 0 is also a real id, dispatch
+tells a group with a snapshot by the ``dec_snap`` bit of its own payload.
+
 Credit rules:
 
 - The renamer holds a credit count of 0 to 16. A group is sent only with a
@@ -284,7 +289,8 @@ Writeback
      - 9
      - Tag whose value is written
 
-Writebacks are registered at their pins. Lanes are independent, and two lanes
+Writebacks are registered at their pins. The tag of a lane whose ``wb_valid``
+is low is ignored. Lanes are independent, and two lanes
 may name one tag. A writeback of a micro-op squashed by a flush may reach the
 pins up to and including cycle 2 after ``flush_valid`` (cycle 0). None may come
 later, because a tag freed by the flush can be allocated again and set busy at
@@ -349,6 +355,9 @@ Retire
 
 Retire rules:
 
+- The other fields of a lane whose ``ret_valid`` is low are ignored, and so is
+  ``ret_free_tag`` when ``ret_free_valid`` is low.
+
 - Retiring micro-ops come in program order, lane 0 oldest. The retirement map
   takes each lane's update in lane order, so a later lane wins on one entry.
 - Each retiring micro-op that holds a tag (``dst_valid``, ``cf_write`` or
@@ -383,6 +392,7 @@ Flush
      - 6
      - Snapshot to restore when ``flush_full`` is low
 
+``flush_full`` and ``flush_snap_id`` are ignored when ``flush_valid`` is low.
 A flush discards every group inside the renamer. A branch flush
 (``flush_full`` low) restores snapshot ``flush_snap_id``: the speculative map
 and the free-list head as they stood just after the snapshot's slot. Every
@@ -551,7 +561,8 @@ Core reset (``rst_n``):
 Register-port reset (``reg_rst_n``):
 
 - Minimum length: eight cycles of ``reg_clk``, with ``reg_clk`` running.
-- ``reg_ack`` and ``reg_rdata`` go to 0, and a pending request is dropped. The
+- ``reg_ack`` and ``reg_rdata`` go to 0 at the first ``reg_clk`` edge after
+  ``reg_rst_n`` falls, and a pending request is dropped. The
   requester must lower ``reg_req`` during the reset.
 - The core side sees the request fall and returns to idle by itself. After the
   reset the port waits for the core side to be idle before it takes a request,

@@ -69,5 +69,10 @@ reason = "each reset is asserted asynchronously and released through its own two
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["reg_req"]
-reason = "the register request level crosses to clk through a two-flop synchronizer"
+from = ["u_reg_port.cross_request", "u_reg_port.core_ack"]
+reason = "the register request and acknowledge levels each cross through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.cross_address", "u_reg_port.hold_word"]
+reason = "the address and the read word are held while the request or acknowledge that qualifies them is high"
