@@ -63,8 +63,8 @@ The test command, which CI runs, is:
 
 It runs the lock, design and testbench checks, the mutant draw, the unit
 tests, synthesis and the flow through placement, the early sign-off on the
-placed database and the floorplan checks. It took 21 minutes on a clean
-checkout with 8 threads, 14 of them in synthesis and placement of the full
+placed database and the floorplan checks. It took 17 minutes on a clean
+checkout with 8 threads, most of it in synthesis and placement of the full
 design. It ends with a line of passed and failed steps.
 
 | Target | What it does |
