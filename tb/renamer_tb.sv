@@ -262,6 +262,7 @@ module renamer_tb;
   int  storm_left = 0;
   bit  late_squash_wb = 0;
   bit  flush_any_branch = 0;
+  bit  flush_youngest = 0;
   bit  junk = 1;
   bit  check_latency = 0;
   bit  check_flush_time = 0;
@@ -902,7 +903,9 @@ module renamer_tb;
       flush_now       = 1;
       flush_now_full  = 0;
       // favour young branches so that some work survives
-      if (flush_any_branch) begin
+      if (flush_youngest)
+        flush_now_index = eligible[eligible.size() - 1];
+      else if (flush_any_branch) begin
         flush_now_index = eligible[rnd(eligible.size())];
         foreach (eligible[i])
           if (!restored_ids[held[eligible[i]].id])
@@ -1565,7 +1568,57 @@ module renamer_tb;
     branch_flush_permille = 15;
     full_flush_permille   = 3;
     cycles(1500);
+
+    // snapshot on every slot, with writers of one entry before and after it
+    quiesce();
+    flush_youngest = 1;
+    for (int arch = 0; arch < 32; arch++)
+      for (int slot = 0; slot < 8; slot++)
+        snapshot_entry_case(arch, slot);
+    flush_youngest = 0;
     final_checks();
+  endtask
+
+  // Every slot writes one register and both flag groups, and the group takes
+  // its snapshot at snap_slot. A branch flush to that snapshot must give the
+  // next reader the tag of snap_slot itself.
+  task automatic snapshot_entry_case(int arch, int snap_slot);
+    dec_group_t writers;
+    dec_group_t reader;
+
+    writers = '0;
+    for (int slot = 0; slot < 8; slot++) begin
+      writers.uop_valid[slot]       = 1'b1;
+      writers.dst_valid[slot]       = 1'b1;
+      writers.dst_arch[5*slot +: 5] = 5'(arch);
+      writers.cf_write[slot]        = 1'b1;
+      writers.oszap_write[slot]     = 1'b1;
+    end
+    writers.snap[snap_slot] = 1'b1;
+    hold_branches = 1;
+    directed.push_back(writers);
+    cycles(1);
+    wait_pending_empty(100);
+
+    force_flush = 1;
+    cycles(1);
+    if (force_flush != 0)
+      fail($sformatf("bench: no branch flush for the snapshot on slot %0d", snap_slot));
+
+    reader = '0;
+    reader.uop_valid[0]  = 1'b1;
+    reader.src_valid[0]  = 1'b1;
+    reader.src_arch[4:0] = 5'(arch);
+    reader.cf_read[0]    = 1'b1;
+    reader.oszap_read[0] = 1'b1;
+    directed.push_back(reader);
+    cycles(1);
+    wait_pending_empty(100);
+
+    // the restored snapshot stays held until its branch retires
+    hold_branches = 0;
+    for (int wait_cycles = 0; wait_cycles < 100 && held.size() > 0; wait_cycles++)
+      cycles(1);
   endtask
 
   task automatic test_stall_tag();
@@ -1804,6 +1857,10 @@ module renamer_tb;
       decode_hold     = 0;
       cycles(20);
     end
+
+    // restores into the tail row in the cycle that writes it
+    for (int i = 0; i < 6; i++)
+      tail_row_flush(i % 2 == 1);
     force_flush           = 0;
     branch_flush_permille = 60;
 
@@ -1813,6 +1870,80 @@ module renamer_tb;
     if (back_to_back_flushes < 10 || late_squashed_writebacks < 20)
       fail($sformatf("%0d flushes in consecutive cycles and %0d squashed writebacks after a flush",
                      back_to_back_flushes, late_squashed_writebacks));
+  endtask
+
+  // The restored head lies in the row that staging is filling, and that row
+  // goes to the macros in the restart cycle. A one-tag group taken in the
+  // cycle after the flush must still keep the flush_cycles figure.
+  task automatic tail_row_flush(bit full);
+    dec_group_t branch;
+    int         free_now;
+    longint     groups_before;
+
+    quiesce();
+    hold_free = 1;
+
+    // hand out every free tag
+    free_now = model.free_tags();
+    while (free_now > 0) begin
+      directed.push_back(writer_group(free_now < 8 ? free_now : 8, 0));
+      free_now -= 8;
+    end
+    for (int wait_cycles = 0; wait_cycles < 2000 && (directed.size() > 0 || pending.size() > 0 || offered
+                                                      || rob.size() > 0); wait_cycles++)
+      cycles(1);
+    if (model.free_tags() != 0 || rob.size() != 0)
+      fail($sformatf("bench: %0d free tags and %0d micro-ops left before the tail-row flush",
+                     model.free_tags(), rob.size()));
+
+    // six tags in staging, all of them after the head
+    free_width = 1;
+    for (int wait_cycles = 0; wait_cycles < 20 && model.tail % 7 != 6; wait_cycles++) begin
+      hold_free = 0;
+      cycles(1);
+      hold_free = 1;
+    end
+    free_width = 8;
+
+    // a branch on the head position
+    hold_branches = 1;
+    if (!full) begin
+      branch = '0;
+      branch.uop_valid[0] = 1'b1;
+      branch.snap[0]      = 1'b1;
+      directed.push_back(branch);
+      cycles(1);
+      wait_pending_empty(100);
+    end
+    cycles(4);
+
+    // A branch flush restarts in cycle 1 and a full flush in cycle 2, so the
+    // burst of returned tags goes one cycle earlier for a branch.
+    free_eight_only = 1;
+    hold_free       = 0;
+    if (!full) begin
+      cycles(1);
+      hold_free = 1;
+    end
+    force_flush = full ? 2 : 1;
+    cycles(1);
+    hold_free       = 1;
+    free_eight_only = 0;
+    if (force_flush != 0 || flush_last != cyc)
+      fail("bench: tail-row flush not taken");
+
+    // one writer as the first new-path group
+    groups_before    = dispatches;
+    check_flush_time = 1;
+    directed.push_back(writer_group(1, 0));
+    cycles(1);
+    wait_pending_empty(40);
+    check_flush_time = 0;
+    if (dispatches != groups_before + 1)
+      fail($sformatf("%0d groups dispatched after the tail-row flush, one expected", dispatches - groups_before));
+    hold_branches = 0;
+    hold_free     = 0;
+    decode_hold   = 0;
   endtask
 
   // With dispatch stalled, exactly dsp_depth groups may leave.
