@@ -1,0 +1,101 @@
+Verification
+============
+
+The renamer is checked by a self-checking top-level testbench
+(tb/renamer_tb.sv) against a reference model (tb/ren_model.sv), both written
+from the interface note and the plan, not from the RTL. The model keeps its
+own maps, free-list queue, snapshots and busy state and predicts every field
+of every dispatched group, the ready bits under the writeback window, and the
+register-port words for the maps and dispatch counters.
+
+The testbench drives decode, a back end that retires in order and returns a
+tag only when no retirement-map entry names it, writebacks after a random
+delay, branch and full flushes, a dispatch model with a chosen buffer depth,
+and a four-phase register requester on an asynchronous ``reg_clk``.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it checks
+   * - ``workload``
+     - Decode always offering, 16 credits, prompt retirement over a 2,000-cycle
+       window. Prints ``groups_per_kcycle``, ``latency_cycles`` and
+       ``flush_cycles``, and gives the activity for power.
+   * - ``deps``
+     - Dense dependencies inside a group, several writers of one register,
+       flag readers after suppressed writers, and a flush to a snapshot taken
+       at every slot (R6)
+   * - ``stall_tag``
+     - Seven or fewer free tags, the staging row serving the head
+   * - ``stall_snap``
+     - All 64 snapshots held, a flush to every id
+   * - ``stall_credit``
+     - Long credit stalls with writebacks of waiting sources (R1)
+   * - ``free_lanes``
+     - All eight free lanes every cycle, every tag returned (R2)
+   * - ``flush_storm``
+     - Consecutive flushes, a flush in each stall state, squashed writebacks up
+       to cycle 2, a two-deep dispatch buffer, flushes into the row written in
+       the restart cycle (R10, C2, C3, C4)
+   * - ``full_flush``
+     - Full flushes with a retirement in the same cycle, then 64 branches (R4,
+       C1)
+   * - ``reset_core``
+     - Core reset at minimum length in every register-port phase, first-cycle
+       transfers after it, credits granted as soon as ``dsp_credit_ready``
+       rises (R9, C5, C6)
+   * - ``reset_reg``
+     - ``reg_clk`` reset in every phase of a read, a request right after it
+       (R3)
+   * - ``reset_both``
+     - Both resets together and overlapping in either order
+   * - ``regport``
+     - Every map entry and counter during traffic and at quiet points
+
+Project simulations add the testbench at ``NUM_PREGS`` 384 and 512
+(tests/sim/run_params.sh), a four-state Icarus reset simulation in which no
+control or dispatch output is unknown after reset (tests/sim/reset_x.sh), and
+unit benches of the free list, snapshots and register port (tests/unit).
+Each script was seen to fail on a broken copy of the design.
+
+Results
+-------
+
+On the RTL at ``NUM_PREGS`` = 320 every run passes. The sign-off tool's
+coverage check read 100% of lines and of branches, and its
+mutant draw caught 29 of 30 mutants over all modules and 18 of 20 in control
+logic, against bars of 26 and 14.
+
+Surviving mutants
+-----------------
+
+Three survivors remain. None can change an output under the stimulus that the
+interface note allows:
+
+- ``ren_free_list`` ``live_index[2]`` stuck at 0 changes the window count only
+  in the cycle after a restart, when allocation is held off and both versions
+  give eight tags.
+- ``ren_free_list`` losing the staging write of slot 3 on a restart leaves a
+  slot marked empty, whose data is overwritten before it is read.
+- ``ren_free_list`` ``head_offset + 5 >= 14`` stuck at 0: the sum is at most
+  12, so the condition is always false.
+
+Weaknesses
+----------
+
+- The register port's four-cycle wait for an idle acknowledge cannot be told
+  from a one-cycle wait in a zero-delay simulation, because the handshake's
+  own state changes already cover the hazard. A mutant there would survive.
+- Counter wrap at 32 bits is not reached.
+- A writeback and an allocation of one tag at the same edge is not reached by
+  legal stimulus, so set-over-clear is not exercised.
+- The stall counters are checked against bounds, not exact values.
+- The bench can only check that no acknowledge arrives more than five
+  ``reg_clk`` cycles into a core reset.
+- Every run uses ``clk`` at 1.25 ns and ``reg_clk`` at 10 ns, with the phase
+  varied by seed.
+- Gate-level simulation has not been run yet.

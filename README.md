@@ -89,4 +89,5 @@ redone when the content of their inputs changes.
 - doc/interface.rst: everything seen at the ports and the register port.
 - doc/design_review.rst: the review table.
 - doc/cell_list.rst: how the yield-approved list is built and checked.
+- doc/verification.rst: the testbench, its runs, results and weaknesses.
 - doc/integration.rst: notes for chip integration.
