@@ -9,7 +9,7 @@ RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('des
 OPENROAD_RUN := set -o pipefail; mkdir -p $(FLOW_LOGS); RESULTS_DIR=$(FLOW_RESULTS) REPORTS_DIR=$(FLOW_REPORTS) \
 	CELL_LIST_DIR=$(CELL_LIST_DIR) TMPDIR=/tmp openroad -threads $(FLOW_THREADS) -no_init -no_splash -exit
 
-.PHONY: cell-list synth floorplan place check-cells check-floorplan check-slvt ci-flow FORCE_HASH
+.PHONY: cell-list synth floorplan place cts route eco final gds check-cells check-floorplan check-slvt ci-flow FORCE_HASH
 
 # CONTENT STAMPS
 # A stage depends on the checksums of its sources, which are rewritten only
@@ -54,6 +54,48 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(call hashed,flow/
 		flow/layout_image.py flow/renamer.sdc constraints/func.sdc)
 	$(OPENROAD_RUN) flow/place.tcl 2>&1 | tee $(FLOW_LOGS)/3_place.log
 	python3 flow/layout_image.py $(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/3_place.png
+
+# CLOCK TREE AND REPAIR AT BOTH CORNERS
+LATE_STAGE_TCL := flow/load_corners.tcl flow/design.tcl flow/reports.tcl flow/renamer.sdc constraints/func.sdc
+
+cts: $(FLOW_RESULTS)/4_cts.odb
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(call hashed,$(LATE_STAGE_TCL) flow/cts.tcl)
+	$(OPENROAD_RUN) flow/cts.tcl 2>&1 | tee $(FLOW_LOGS)/4_cts.log
+
+# ROUTING
+route: $(FLOW_RESULTS)/5_route.odb
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(call hashed,$(LATE_STAGE_TCL) flow/global_route.tcl)
+	$(OPENROAD_RUN) flow/global_route.tcl 2>&1 | tee $(FLOW_LOGS)/5_1_grt.log
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(call hashed,$(LATE_STAGE_TCL) flow/route.tcl)
+	$(OPENROAD_RUN) flow/route.tcl 2>&1 | tee $(FLOW_LOGS)/5_route.log
+
+# TIMING ECO ON THE ROUTED DATABASE
+eco: $(FLOW_RESULTS)/5_2_eco.odb
+
+$(FLOW_RESULTS)/5_2_eco.odb: $(FLOW_RESULTS)/5_route.odb $(call hashed,$(LATE_STAGE_TCL) flow/eco.tcl)
+	$(OPENROAD_RUN) flow/eco.tcl 2>&1 | tee $(FLOW_LOGS)/5_2_eco.log
+
+# FILL, FINAL VIEWS AND PICTURE
+final: $(FLOW_RESULTS)/6_final.odb
+
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_2_eco.odb $(call hashed,$(LATE_STAGE_TCL) flow/final.tcl flow/layout_image.py)
+	$(OPENROAD_RUN) flow/final.tcl 2>&1 | tee $(FLOW_LOGS)/6_final.log
+	python3 flow/layout_image.py $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.png
+
+# GDS
+# Streamed by the platform's own KLayout set-up with the results folder as
+# its reference, because the LEF paths of its technology file count from the
+# DEF's folder. Neither macro has a layout in the kit, so their cells are
+# allowed to stay empty (fake.*).
+gds: $(FLOW_RESULTS)/6_final.gds
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
+	set -o pipefail; $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) \
+		RESULTS_DIR=$(CURDIR)/$(FLOW_RESULTS) LOG_DIR=$(CURDIR)/$(FLOW_LOGS) OBJECTS_DIR=$(ORFS_WORK)/objects/gds \
+		GDS_ALLOW_EMPTY='fake.*' do-gds 2>&1 | tee $(FLOW_LOGS)/6_gds.log
 
 # CHECKS
 check-cells: $(CELL_LIST_DIR)/dont_use.txt
