@@ -14,7 +14,8 @@ help:
 	@echo "make place      synthesis and the flow through placement"
 	@echo "make early      early sign-off on the placed database"
 	@echo "make ci         everything that CI runs"
-	@echo "make signoff    whole sign-off"
+	@echo "make gds        the flow through clock tree, routing, ECO and GDS"
+	@echo "make signoff    whole sign-off and the project checks"
 
 # SIGN-OFF GROUPS
 lock:
@@ -32,8 +33,11 @@ coverage:
 early: build/renamer/3_place.odb
 	$(SIGNOFF) --early build/renamer/3_place.odb --out build/signoff/early
 
-signoff:
+# The whole sign-off runs on the final database and GDS, then the project's
+# own checks. It takes hours.
+signoff: gds
 	$(SIGNOFF)
+	$(MAKE) check-cells check-slvt check-floorplan unit params reset-x
 
 # PROJECT SIMULATIONS
 unit:

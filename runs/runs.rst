@@ -41,5 +41,33 @@ Runs
      - 9,884
      - r03_placement_320.rst
 
-Slack is at SS with ideal clocks, 5% derates and the specification's
-uncertainty. Cell area leaves out the macros (1,434 um2).
+   * - r04
+     - placement, widened grid
+     - -7.6
+     - -27.5
+     - +7.2
+     - not routed
+     - not routed
+     - 9,884
+     - r04_power_grid.rst
+   * - r05
+     - clock tree
+     - +11.8
+     - 0
+     - +8.3
+     - not routed
+     - not routed
+     - 10,469
+     - r05_clock_tree.rst
+   * - r06
+     - global route, detailed route stopped in iteration 1
+     - -0.6
+     -
+     - +8.3
+     - 0
+     - 30,683 after iteration 0
+     -
+     - r06_routing.rst
+
+Slack is at SS (hold at the worse of SS and FF from r05 on), with ideal clocks up to r04,
+5% derates and the specification's uncertainty. Cell area leaves out the macros (1,434 um2).

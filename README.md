@@ -8,12 +8,13 @@ to dispatch over a credit link. Branch snapshots are held in eleven SRAMs and
 the free list in two register files. The block is built for ASAP7 with the
 yield-approved cell list at 800 MHz (SS, 0.63 V, 100 C).
 
-The block is **not signed off**. The design is placed, and the stages from the
-clock tree to GDS are being brought up (see Status).
+The block is **not signed off**. The design is placed, its clock tree is built
+and it is globally routed. Detailed routing, GDS and the whole sign-off run
+have not been completed yet (see Status).
 
 ![Placed block](runs/img/place.png)
 
-The picture is the placed database of run r03:
+The picture is the placed database of run r04:
 snapshot SRAMs along the north edge, free-list register files against the east
 edge, all data pins on the south edge.
 
@@ -32,10 +33,14 @@ edge, all data pins on the south edge.
 | SLVT share | at most 28% | 8.9% | r03 |
 | Cell list | no banned cell | none in netlist or placed database | r03 |
 | Scan chains | at most 400 flops | 24 chains, longest 256 | r03 |
-| Static IR drop | 2% per rail | not measured by sign-off yet | |
-| Port timing, DRC, LVS, antenna | sign-off | not run yet | |
+| Setup and hold after clock tree, SS and FF | not negative | setup +11.8 ps, hold +8.3 ps | r05 |
+| Port skew after clock tree | 62.5 ps from the mean | 23.8 ps | r05 |
+| Setup and hold on global routes | not negative | setup -0.6 ps, hold +8.3 ps, no overflow | r06 |
+| Static IR drop | 2% per rail | 1.76% VDD, 1.74% VSS, own estimate on the placed grid | r04 |
+| Routed timing, DRC, LVS, sign-off IR drop | sign-off | not run yet | |
 
-Figures come from commit 10a5ac5. Every run is listed in runs/runs.rst.
+Figures of r03 come from commit 10a5ac5, and those of r04 to r06 from the
+flow scripts of commit 891d884. Every run is listed in runs/runs.rst.
 
 ## Status
 
@@ -44,8 +49,9 @@ Figures come from commit 10a5ac5. Every run is listed in runs/runs.rst.
   within their bars), cell list and checker, constraints for `func` and
   `shift`, flow through placement with scan stitched, early sign-off on the
   placed database.
-- Open: clock tree, routing, GDS and ECO stages and the whole sign-off run, the
-  power grid's static drop, and the instance count, which is well over the
+- Open: detailed routing (stopped in its second iteration, r06), the ECO,
+  final and GDS stages, the whole sign-off run, the scan shift simulation, RTL
+  freeze, and the instance count, which is well over the
   planned 50,000 at every legal `NUM_PREGS` (runs/r01_first_synthesis.rst).
   Open sign-off items stand in signoff/pending.
 - The block has one level, so there is no flat timing across a hierarchy.
@@ -77,7 +83,8 @@ design. It ends with a line of passed and failed steps.
 | `make place` | cell list, synthesis, floorplan, grid, scan and placement |
 | `make early` | early sign-off on the placed database |
 | `make check-cells`, `make check-slvt`, `make check-floorplan` | project checks of the cell list, SLVT share and floorplan |
-| `make signoff` | the whole sign-off (needs the routed database and GDS) |
+| `make cts`, `make route`, `make eco`, `make final`, `make gds` | the stages after placement |
+| `make signoff` | the flow to GDS, the whole sign-off and the project checks |
 
 `build/` holds every result and is not kept in the repository. Stages are
 redone when the content of their inputs changes.
