@@ -56,7 +56,8 @@ found by our own work get rows after these.
        cycle 1 beside the snapshot macros, and map, head and prefetch load at
        edge 3.
      - bench figure ``flush_cycles`` (at most 4) and a check on every flush;
-       placed timing of the refill read
+       the refill read has +15.0 ps of setup slack after the clock tree (run
+       r05)
    * - R6
      - A source that reads the destination of an earlier slot of its group
        sees the stale busy bit of the new tag and is dispatched ready.
@@ -95,7 +96,8 @@ found by our own work get rows after these.
        port-skew limit.
      - minor
      - Port banks use plain enables on the ungated tree.
-     - port skew after clock tree synthesis, in the first full pass
+     - port skew after clock tree synthesis: 23.8 ps against 62.5 ps (run
+       r05)
    * - C1
      - A retirement in the cycle of ``flush_full`` moves the retire head only
        at edge 2, while the free list was read at the old retire head in cycle
