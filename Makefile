@@ -3,7 +3,7 @@ CONFIG := signoff/renamer.toml
 JOBS ?= 8
 SIGNOFF := signoff run $(CONFIG) -j $(JOBS)
 
-.PHONY: help lock bench mutants coverage unit params reset-x early ci signoff
+.PHONY: help lock bench mutants coverage unit params reset-x scan early ci signoff
 
 help:
 	@echo "make bench      lock, design and testbench checks on the RTL"
@@ -11,6 +11,7 @@ help:
 	@echo "make unit       unit tests of the free list, snapshots and register port"
 	@echo "make params     testbench at NUM_PREGS 320 and 512"
 	@echo "make reset-x    four-state reset simulation in Icarus"
+	@echo "make scan       shift simulation through every scan chain"
 	@echo "make place      synthesis and the flow through placement"
 	@echo "make early      early sign-off on the placed database"
 	@echo "make ci         everything that CI runs"
@@ -34,10 +35,10 @@ early: build/renamer/3_place.odb
 	$(SIGNOFF) --early build/renamer/3_place.odb --out build/signoff/early
 
 # The whole sign-off runs on the final database and GDS, then the project's
-# own checks. It takes hours.
+# own checks, which run even when the sign-off fails. It takes hours.
+# RECORD=--record writes the figures to runs/signoff.csv.
 signoff: gds
-	$(SIGNOFF)
-	$(MAKE) check-cells check-slvt check-floorplan unit params reset-x
+	status=0; $(SIGNOFF) $(RECORD) || status=1; bash scripts/project_checks.sh || status=1; exit $$status
 
 # PROJECT SIMULATIONS
 unit:
@@ -48,6 +49,11 @@ params:
 
 reset-x:
 	bash tests/sim/reset_x.sh
+
+SCAN_DB ?= build/renamer/6_final.odb
+
+scan:
+	bash tests/scan/shift_sim.sh $(SCAN_DB)
 
 ci:
 	bash .ci/checks.sh

@@ -35,6 +35,7 @@ signoff_partial() {
 # FUNCTION
 step lock signoff lock
 step bench signoff_partial signoff run signoff/renamer.toml -j 8 --only lock,design,bench --out build/signoff/ci_bench
+step coverage signoff_partial signoff run signoff/renamer.toml -j 8 --only coverage --out build/signoff/ci_coverage
 step mutants signoff_partial signoff run signoff/renamer.toml -j 8 --only mutants --out build/signoff/ci_mutants
 step unit bash tests/unit/run.sh
 
@@ -42,6 +43,7 @@ step unit bash tests/unit/run.sh
 step flow make ci-flow
 step early signoff_partial signoff run signoff/renamer.toml -j 8 --early build/renamer/3_place.odb --out build/signoff/ci_early
 step floorplan make check-floorplan
+step scan bash tests/scan/shift_sim.sh build/renamer/3_place.odb
 
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"

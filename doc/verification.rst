@@ -70,6 +70,17 @@ coverage check read 100% of lines and of branches, and its
 mutant draw caught 29 of 30 mutants over all modules and 18 of 20 in control
 logic, against bars of 26 and 14.
 
+RTL freeze
+----------
+
+The RTL is frozen as it stands at commit 9473ee8, the last commit that
+changed rtl/ or design.json. The first full pass through routing called for
+no RTL change: the worst placed paths (the reset gating of the dispatch
+outputs, -7.6 ps in r03) met timing once the clock tree was built (r05). From
+the freeze on, CI runs the sign-off tool's coverage check beside the
+testbench and the mutant draw, and any RTL change needs a reason from a
+report, a review or a failing test, recorded in runs/.
+
 Surviving mutants
 -----------------
 

@@ -104,8 +104,10 @@ check-cells: $(CELL_LIST_DIR)/dont_use.txt
 check-slvt: $(CELL_LIST_DIR)/dont_use.txt
 	python3 scripts/cell_list.py slvt $(CELL_LIST_DIR) $(FLOW_RESULTS)/3_place.odb
 
+CHECK_DB ?= $(FLOW_RESULTS)/3_place.odb
+
 check-floorplan:
-	$(OPENROAD_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_LOGS)/check_floorplan.log
+	export DESIGN_DB=$(CHECK_DB); $(OPENROAD_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_LOGS)/check_floorplan.log
 
 ci-flow: place
 	$(MAKE) check-cells check-slvt check-floorplan

@@ -36,11 +36,14 @@ set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set cell_area 0.0
 set macro_area 0.0
 set taps 0
+set fillers 0
 set macros {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
-    if {[$master isBlock]} {
+    if {[$master getType] eq "CORE_SPACER"} {
+        incr fillers
+    } elseif {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
         lappend macros $inst
     } elseif {[$master getType] eq "CORE_WELLTAP"} {
@@ -53,6 +56,7 @@ set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 result utilization [expr {$utilization >= 53.0 && $utilization <= 75.0}] \
     [format "%.1f%% of %.0f um2 (cells %.0f, macros %.0f), 53 to 75 allowed" $utilization $core_area $cell_area $macro_area]
 result taps [expr {$taps > 0}] "$taps tap and end cap cells"
+puts "  $fillers filler cells left out of the utilization"
 
 # MACROS
 set core_top [$core yMax]
@@ -122,11 +126,12 @@ foreach inst [lsort -command {apply {{a b} {expr {[[$b getBBox] yMax] - [[$a get
 
 # KEEP-OUTS
 # No standard cell within the 1.08 um halo of a macro, and a soft blockage
-# over each snapshot channel.
+# over each snapshot channel. Fillers placed after routing may stand in a
+# halo.
 set halo [expr {round(1.08 * $dbu)}]
 set intruders 0
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced] || [[$inst getMaster] getType] eq "CORE_SPACER"} {
         continue
     }
     set box [$inst getBBox]

@@ -1,0 +1,44 @@
+#!/usr/bin/env bash
+# Runs after the whole sign-off, on the final database and netlist.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+results=build/renamer
+logs=build/project_checks
+mkdir -p "$logs"
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    echo "=== $name"
+    if "$@" >"$logs/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        grep -E '^(PASS|FAIL)' "$logs/$name.log" | tail -n 6
+        echo "--- $name passed"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        tail -n 30 "$logs/$name.log"
+        echo "--- $name FAILED"
+    fi
+}
+
+# CELLS ON EVERY NETLIST AND THE ROUTED DATABASE
+step cells python3 scripts/cell_list.py check build/cell_list \
+    $results/1_synth.v $results/3_place.odb $results/6_final.v $results/6_final.odb
+step slvt python3 scripts/cell_list.py slvt build/cell_list $results/6_final.odb
+
+# OUTLINE, UTILIZATION, MACROS, PINS, LAYERS AND CHAINS
+step floorplan make --no-print-directory check-floorplan CHECK_DB=$results/6_final.odb
+
+# SIMULATIONS
+step scan bash tests/scan/shift_sim.sh $results/6_final.odb
+step reset_x bash tests/sim/reset_x.sh
+step unit bash tests/unit/run.sh
+step params bash tests/sim/run_params.sh
+
+echo "failed project checks: ${failures[*]:-none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
