@@ -7,8 +7,10 @@ source flow/design.tcl
 
 # FILL
 # Plain fillers only: decaps added after routing can come within spacing of
-# the signal wires on M1.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# the signal wires on M1. The placer wants a filler of each threshold
+# voltage in use, since a gap takes the implant of its neighbours.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 

@@ -68,6 +68,16 @@ Runs
      - 30,683 after iteration 0
      -
      - r06_routing.rst
+   * - r07
+     - GDS and whole sign-off, after ECO
+     - +2.7
+     - 0
+     - +3.4
+     - 0
+     - 5
+     - 10,444
+     - r07_first_full_pass.rst
 
 Slack is at SS (hold at the worse of SS and FF from r05 on), with ideal clocks up to r04,
 5% derates and the specification's uncertainty. Cell area leaves out the macros (1,434 um2).
+The figures of r07 are the sign-off tool's, on extracted parasitics.

@@ -270,7 +270,8 @@ foreach inst [$block getInsts] {
         incr scan_flops
     }
 }
-# Repair and port buffers may stand between two chain members.
+# Repair, hold and port buffers may stand between two chain members. Hold
+# repair strings more than four buffers on some scan paths.
 proc next_on_chain {net depth} {
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
@@ -326,7 +327,7 @@ for {set chain 0} {$chain < 24} {incr chain} {
     set length 0
     set last ""
     while {$length <= 400} {
-        set next [next_on_chain $net 4]
+        set next [next_on_chain $net 32]
         if {$next eq ""} {
             break
         }
@@ -334,7 +335,7 @@ for {set chain 0} {$chain < 24} {incr chain} {
         set last $next
         set net [[$next findITerm QN] getNet]
     }
-    set ends_on_port [expr {$last ne "" && [reaches_port $net "scan_out\[$chain\]" 4]}]
+    set ends_on_port [expr {$last ne "" && [reaches_port $net "scan_out\[$chain\]" 32]}]
     set first_stage [expr {$last ne "" && [string match *.meta* [$last getName]]}]
     if {$length == 0 || $length > 400 || !$ends_on_port || $first_stage} {
         incr chain_problems

@@ -8,53 +8,70 @@ to dispatch over a credit link. Branch snapshots are held in eleven SRAMs and
 the free list in two register files. The block is built for ASAP7 with the
 yield-approved cell list at 800 MHz (SS, 0.63 V, 100 C).
 
-The block is **not signed off**. The design is placed, its clock tree is built
-and it is globally routed. Detailed routing, GDS and the whole sign-off run
-have not been completed yet (see Status).
+The block is **not signed off**. It has been taken to GDS and through the
+whole sign-off once (run r07). Setup, hold and the other slack checks pass
+in both modes at SS, TT and FF, and so do port skew, IR drop, DRC, LVS,
+equivalence, crossings and the gate-level testbench. Three misses stand in signoff/pending: five M4
+spacing faults between the two snapshot macro rows, clock slew on eight
+`reg_clk` pins, and 113 pins over the slew limit at SS (see Status).
 
-![Placed block](runs/img/place.png)
+![Routed block](runs/img/final_r07.png)
 
-The picture is the placed database of run r04:
-snapshot SRAMs along the north edge, free-list register files against the east
-edge, all data pins on the south edge.
+The picture is the final database of run r07, with filler cells: snapshot
+SRAMs along the north edge, free-list register files against the east edge,
+all data pins on the south edge.
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock 1.25 ns: setup slack after placement, SS, ideal clocks | no worse than -62 ps | -7.6 ps (reset gating of the dispatch outputs) | r03 |
-| Hold slack after placement, SS, ideal clocks | not negative | +7.2 ps | r03 |
+| Setup slack, `func` and `shift`, SS, TT and FF | not negative | +2.7 ps (`func`, SS) | r07 sign-off |
+| Hold slack, `func` and `shift`, SS, TT and FF | not negative | +3.4 ps (FF) | r07 sign-off |
+| Port skew from the mean | 62.5 ps | 27.5 ps (SS) | r07 sign-off |
+| Clock slew at TT | at most 60 ps | 75.2 ps on 8 `reg_clk` pins (open) | r07 sign-off |
+| Slew at SS | at most 320 ps | 113 pins over, worst 380.9 ps (open) | r07 sign-off |
+| Routing | no fault | 5 M4 spacing faults (open) | r07 sign-off |
+| Static IR drop | 2% per rail | 1.01% VSS, 0.97% VDD | r07 sign-off |
+| DRC, LVS | no fault | pass (47 of 231 windows drawn; LVS traces metal to pins, the kit has no LVS deck) | r07 sign-off |
+| Power on the workload, TT | reported | 88.0 mW (macros as their Liberty states, so an estimate) | r07 sign-off |
 | Throughput (`groups_per_kcycle`) | at least 1000 | 1000 | bench `workload` |
 | Latency, decode pins to dispatch pins | at most 5 cycles | 5 | bench `workload` |
 | Flush to first renamed group | at most 4 cycles | 4 (3 for a branch flush) | bench `workload` |
-| Instances | about 50,000 | 90,408 placed (89,630 synthesized) | r03 |
-| Outline | 2:1, long side south | 205.2 x 102.6 um die | r03 |
+| Coverage, lines and branches | at least 90% | 100% | r07 sign-off |
+| Instances | about 50,000 | 90,408 placed (89,630 synthesized) (open) | r03 |
+| Outline | 2:1, long side south | 205.2 x 102.6 um die | r07 |
 | Starting utilization | 53% | 52.8% at floorplan, 54.6% placed | r03 |
-| SLVT share | at most 28% | 8.9% | r03 |
-| Cell list | no banned cell | none in netlist or placed database | r03 |
-| Scan chains | at most 400 flops | 24 chains, longest 256 | r03 |
-| Setup and hold after clock tree, SS and FF | not negative | setup +11.8 ps, hold +8.3 ps | r05 |
-| Port skew after clock tree | 62.5 ps from the mean | 23.8 ps | r05 |
-| Setup and hold on global routes | not negative | setup -0.6 ps, hold +8.3 ps, no overflow | r06 |
-| Static IR drop | 2% per rail | 1.76% VDD, 1.74% VSS, own estimate on the placed grid | r04 |
-| Routed timing, DRC, LVS, sign-off IR drop | sign-off | not run yet | |
+| SLVT share | at most 28% | 8.5% of logic instances | r07 |
+| Cell list | no banned cell | none in any netlist or in the final database with fill | r07 |
+| Scan chains | at most 400 flops | 24 chains, longest 256, shift simulation passes | r07 |
+| Flush refill read, placed | not negative | +15.0 ps after the tree | r05 |
 
-Figures of r03 come from commit 10a5ac5, and those of r04 to r06 from the
-flow scripts of commit 891d884. Every run is listed in runs/runs.rst.
+Figures of r03 come from commit 10a5ac5, those of r04 to r06 from the flow
+scripts of commit 891d884, and those of r07 from the scripts of commit
+a6bc77d with the final stage's filler list of the commit that records it.
+runs/signoff.csv holds the sign-off figures of r07. Every run is listed in
+runs/runs.rst.
 
 ## Status
 
-- Closed: specification and review table, RTL of every unit, reference model
-  and testbench (12 runs pass, coverage 100% of lines and branches, mutants
-  within their bars), cell list and checker, constraints for `func` and
-  `shift`, flow through placement with scan stitched, early sign-off on the
-  placed database.
-- Open: detailed routing (stopped in its second iteration, r06), the ECO,
-  final and GDS stages, the whole sign-off run, the scan shift simulation, RTL
-  freeze, and the instance count, which is well over the
-  planned 50,000 at every legal `NUM_PREGS` (runs/r01_first_synthesis.rst).
-  Open sign-off items stand in signoff/pending.
+- Closed: specification and review table, RTL of every unit (frozen, see
+  below), reference model and testbench (12 runs pass on RTL, on the
+  synthesized and on the final netlist; coverage 100% of lines and branches;
+  mutants within their bars), cell list and checker, constraints for `func`
+  and `shift`, the flow to GDS with an ECO stage, and one whole sign-off run.
+- Open: the three sign-off misses above; the snapshot rows now stand apart
+  and the ECO stage repairs slew, but neither has been routed to GDS yet.
+  The instance count is well over the planned 50,000 at every legal
+  `NUM_PREGS` (runs/r01_first_synthesis.rst). Open items stand in
+  signoff/pending.
 - The block has one level, so there is no flat timing across a hierarchy.
+
+## RTL freeze
+
+The RTL is frozen as it stands at commit 9473ee8, the last commit that
+changed rtl/ or design.json. From the freeze on, CI runs the coverage check,
+and an RTL change needs a reason from a report, a review or a failing test,
+recorded in runs/.
 
 ## Use
 
@@ -67,11 +84,11 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the lock, design and testbench checks, the mutant draw, the unit
-tests, synthesis and the flow through placement, the early sign-off on the
-placed database and the floorplan checks. It took 17 minutes on a clean
-checkout with 8 threads, most of it in synthesis and placement of the full
-design. It ends with a line of passed and failed steps.
+It runs the lock, design and testbench checks, the coverage check, the
+mutant draw, the unit tests, synthesis and the flow through placement, the
+early sign-off on the placed database, the floorplan checks and the scan
+shift simulation on the placed database. It ends with a line of passed and
+failed steps.
 
 | Target | What it does |
 |---|---|
@@ -80,11 +97,12 @@ design. It ends with a line of passed and failed steps.
 | `make unit` | unit benches of the free list, snapshots and register port |
 | `make params` | testbench at `NUM_PREGS` 384 and 512 |
 | `make reset-x` | four-state reset simulation in Icarus |
+| `make scan` | shift simulation through every scan chain of the final database (`SCAN_DB` names another) |
 | `make place` | cell list, synthesis, floorplan, grid, scan and placement |
 | `make early` | early sign-off on the placed database |
 | `make check-cells`, `make check-slvt`, `make check-floorplan` | project checks of the cell list, SLVT share and floorplan |
 | `make cts`, `make route`, `make eco`, `make final`, `make gds` | the stages after placement |
-| `make signoff` | the flow to GDS, the whole sign-off and the project checks |
+| `make signoff` | the flow to GDS, the whole sign-off, then the project checks on the final database (scripts/project_checks.sh); `RECORD=--record` writes runs/signoff.csv |
 
 `build/` holds every result and is not kept in the repository. Stages are
 redone when the content of their inputs changes.
