@@ -49,7 +49,8 @@ all data pins on the south edge.
 Figures of r03 come from commit 10a5ac5, those of r04 to r06 from the flow
 scripts of commit 891d884, and those of r07 from the scripts of commit
 a6bc77d with the final stage's filler list of the commit that records it.
-runs/signoff.csv holds the sign-off figures of r07. Every run is listed in
+runs/signoff.csv, written by `signoff run --record`, holds the sign-off
+figures of r07. Every run is listed in
 runs/runs.rst.
 
 ## Status
