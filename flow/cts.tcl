@@ -56,7 +56,11 @@ while {[llength $pending]} {
         }
         set inst [$iterm getInst]
         if {[string match BUF* [[$inst getMaster] getName]]} {
-            lappend pending [[$inst findITerm Y] getNet]
+            # The tree builder's dummy loads are buffers with no output net.
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL"} {
+                lappend pending $output
+            }
         } elseif {[is_register $inst]} {
             set clocks_registers 1
         }

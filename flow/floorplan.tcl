@@ -72,8 +72,12 @@ proc place_at {inst x y orient} {
 
 # SNAPSHOT MACROS
 # Two rows against the north edge, centred. Each pair faces one channel: the
-# west macro is mirrored (pins east), the east one is not (pins west).
+# west macro is mirrored (pins east), the east one is not (pins west). The
+# rows stand 0.48 um apart, because with the rows abutting the router could
+# not keep M4 spacing between a macro's lowest pin (rd_out[0], 0.048 um above
+# its edge) and the obstruction of the macro below (run r07).
 set channel 8.64
+set row_gap 0.48
 set halo 1.08
 set snapshot_macros [macros_of $block fakeram7_64x28]
 set ram_width 14.63
@@ -88,7 +92,7 @@ foreach macro $snapshot_macros {
     set row [expr {$index / 6}]
     set pair [expr {($index % 6) / 2}]
     set pair_left [expr {$row_left + $pair * $pair_width}]
-    set y [on_m4_grid [expr {$core_top - ($row + 1) * $ram_height}]]
+    set y [on_m4_grid [expr {$core_top - ($row + 1) * $ram_height - $row * $row_gap}]]
     if {$index % 2 == 0} {
         place_at $macro $pair_left $y MY
     } else {
@@ -100,7 +104,7 @@ foreach macro $snapshot_macros {
     }
     incr index
 }
-set snapshot_bottom [on_m4_grid [expr {$core_top - 2 * $ram_height}]]
+set snapshot_bottom [on_m4_grid [expr {$core_top - 2 * $ram_height - $row_gap}]]
 
 # FREE-LIST MACROS
 # Stacked against the east edge from the north corner, pins facing west.

@@ -77,6 +77,15 @@ Runs
      - 5
      - 10,444
      - r07_first_full_pass.rst
+   * - r09
+     - global route, snapshot rows 0.48 um apart
+     - -2.5
+     -
+     - +5.5
+     - 0
+     - not routed
+     -
+     - r09_snapshot_row_gap.rst
 
 Slack is at SS (hold at the worse of SS and FF from r05 on), with ideal clocks up to r04,
 5% derates and the specification's uncertainty. Cell area leaves out the macros (1,434 um2).
