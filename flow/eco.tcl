@@ -16,11 +16,6 @@ set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
-
-# Detailed routes left 113 pins over the 320 ps slew limit at SS (r07), on
-# nets whose global routes had been within it, so slew is repaired again on
-# the extracted wires, with a margin.
-repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup_margin 0 -hold_margin 5 -verbose
 
 # PLACEMENT OF NEW AND RESIZED CELLS

@@ -110,8 +110,8 @@ It now follows 32. The shift simulation traced the same chains.
 Next run
 --------
 
-The ECO stage now repairs slew on the extracted wires before timing (run
-r08). The separated snapshot rows, and a fix for the ``reg_clk`` leaf slew,
+Slew repair on the extracted wires was tried in the ECO stage (run r08). The
+separated snapshot rows (run r09), and a fix for the ``reg_clk`` leaf slew,
 need a new run from the floorplan.
 
 Excerpts are in runs/excerpts/r07.txt, and the routed picture in

@@ -77,6 +77,15 @@ Runs
      - 5
      - 10,444
      - r07_first_full_pass.rst
+   * - r08
+     - ECO with slew repair on r07's routes, stopped in the router twice
+     -
+     -
+     -
+     -
+     - DRT-1231
+     -
+     - r08_eco_slew.rst
    * - r09
      - global route, snapshot rows 0.48 um apart
      - -2.5

@@ -60,8 +60,10 @@ runs/runs.rst.
   synthesized and on the final netlist; coverage 100% of lines and branches;
   mutants within their bars), cell list and checker, constraints for `func`
   and `shift`, the flow to GDS with an ECO stage, and one whole sign-off run.
-- Open: the three sign-off misses above; the snapshot rows now stand apart
-  and the ECO stage repairs slew, but neither has been routed to GDS yet.
+- Open: the three sign-off misses above. The snapshot rows now stand apart,
+  which is placed and globally routed (r09) but not detailed-routed. Slew
+  repair in the ECO stage stopped the router twice (r08), so the slew misses
+  need another approach.
   The instance count is well over the planned 50,000 at every legal
   `NUM_PREGS` (runs/r01_first_synthesis.rst). Open items stand in
   signoff/pending.
