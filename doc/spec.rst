@@ -226,6 +226,11 @@ that step away from it.
 Sizes
 -----
 
+The outline was fixed at RTL freeze from the frozen netlist at 53% starting
+utilization, and chip integration reserves it. The floorplan states its two
+numbers instead of deriving them from each synthesis, so a later synthesis
+setting cannot move it.
+
 .. list-table::
    :header-rows: 1
 
@@ -236,21 +241,25 @@ Sizes
      - 1,434 um2
      - 11 x 14.63 x 6.0 + 2 x 8.36 x 28.0
    * - Cell area
-     - about 6,500 um2
-     - first estimate, replaced by the synthesis count in runs/
+     - 9,443 um2
+     - frozen netlist (RTL freeze), ABC's buffers included
    * - Core area
-     - about 15,000 um2
-     - (6,500 + 1,434) / 0.53
+     - 20,613 um2
+     - (9,443 + 1,434) / 0.53, rounded to whole rows in a 2:1 rectangle
    * - Core outline
-     - about 173 x 87 um
-     - 2:1, long side south
+     - 203.04 x 101.52 um
+     - 376 rows of 0.27 um, long side south
+   * - Die outline
+     - 205.2 x 102.6 um (21,053.5 um2)
+     - core plus 1.08 um at the sides and 0.54 um at top and bottom, so
+       that the edge rails keep their vias
    * - South pins
      - 1,035
      - 8 x (30 + 58) slot bits, 11 group bits, 80 writeback, 232 retire,
        8 flush
    * - South pin pitch
-     - 0.17 um
-     - 173 um over 1,035 pins, on M5 and M7 alternately
+     - 0.196 um
+     - 203 um over 1,035 pins, on M5 and M7 alternately
 
 Timing budgets
 --------------

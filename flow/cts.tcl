@@ -126,6 +126,11 @@ estimate_parasitics -placement
 report_port_skew $block
 report_clock_skew
 
+# SLEW REPAIR
+# The same 20% margin as in placement, for the nets that the tree and the
+# macro clock buffers moved.
+repair_design -slew_margin 20 -cap_margin 20
+
 # TIMING REPAIR
 # Setup is repaired at the slow corner and hold at the fast one in the same
 # session. Hold gets 10 ps of margin, because routing and the signoff's own

@@ -4,9 +4,13 @@ read_verilog $results/1_synth.v
 link_design renamer
 
 # OUTLINE
-# The core holds the synthesized cells and the macros at 53%, in a 2:1
-# rectangle of whole rows. The die adds 1.08 um at the sides and 0.54 um at
-# top and bottom, so it is 2:1 as well and the edge rails keep their vias.
+# The outline was fixed at RTL freeze and chip integration has reserved it:
+# a core of 203.04 x 101.52 um (376 rows) in a die of 205.2 x 102.6 um. The
+# specification derives it from the frozen netlist at 53% starting
+# utilization. The die adds 1.08 um at the sides and 0.54 um at top and
+# bottom, so that the edge rails keep their vias. The numbers stand here, so
+# that no later synthesis setting moves the outline; the synthesized area is
+# only reported.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -20,10 +24,8 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set utilization 0.53
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set height [expr {ceil(sqrt($core_area / 2.0) / 0.27) * 0.27}]
-set width [expr {2.0 * $height}]
+set width 203.04
+set height 101.52
 set margin_x 1.08
 set margin_y 0.54
 set core_left $margin_x
@@ -35,7 +37,8 @@ initialize_floorplan -site asap7sc7p5t \
     -core_area [list $core_left $core_bottom $core_right $core_top]
 source $platform/openRoad/make_tracks.tcl
 source flow/design.tcl
-puts [format "cells %.1f um2, macros %.1f um2, core %.2f x %.2f um" $cell_area $macro_area $width $height]
+puts [format "cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, starting utilization %.1f%%" $cell_area $macro_area \
+    $width $height [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]]
 
 # ABC BUFFERS
 # The core is sized with ABC's fanout buffers in, which leaves room for the
@@ -142,5 +145,48 @@ source flow/pdn.tcl
 
 # SCAN FLOPS
 source flow/scan_swap.tcl
+
+# REGISTER PORT FLOPS
+# The reg_clk flops, their synchronizers and the core-side holding register
+# are set under the register port's pins at the west end of the north edge,
+# and stay fixed through global placement, so that their logic is drawn to
+# them. Left to the placer, cross_address followed its read mux into the
+# middle of the die and the reg_clk leaf nets broke the clock slew limit
+# (run r07). Each read-data flop sits beside its holding-register bit, on
+# every other row, and legalization may move them once they are released.
+set port_patterns {u_reg_port.reg_rdata* u_reg_port.hold_word* u_reg_port.cross_* u_reg_port.reg_*
+    u_reg_port.low_count* u_reg_port.core_ack* u_reg_port.u_ack_sync.* u_reg_port.u_request_sync.* u_reg_reset.*}
+set port_flops {}
+foreach inst [$block getInsts] {
+    if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+        set name [$inst getName]
+        set rank 0
+        foreach pattern $port_patterns {
+            if {[string match $pattern $name]} {
+                regexp {\[([0-9]+)\\?\]} $name -> bit
+                lappend port_flops [list $rank [expr {[info exists bit] ? $bit : 0}] $name $inst]
+                unset -nocomplain bit
+                break
+            }
+            incr rank
+        }
+    }
+}
+if {[llength $port_flops] != 87} {
+    error "floorplan: [llength $port_flops] register port flops found, 87 expected"
+}
+set port_left 1.62
+set port_pitch 1.89
+set port_columns 13
+set index 0
+foreach entry [lsort -integer -index 1 [lsort -integer -index 0 $port_flops]] {
+    set inst [lindex $entry 3]
+    set x [expr {$port_left + ($index % $port_columns) * $port_pitch}]
+    set y [expr {$core_top - 0.27 - 2 * 0.27 * ($index / $port_columns)}]
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus FIRM
+    incr index
+}
+puts "floorplan: $index register port flops set under their pins"
 
 write_db $results/2_floorplan.odb

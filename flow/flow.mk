@@ -51,9 +51,10 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.v $(call hashed,pins/re
 place: $(FLOW_RESULTS)/3_place.odb
 
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(call hashed,flow/load.tcl flow/place.tcl flow/scan_stitch.tcl \
-		flow/layout_image.py flow/renamer.sdc constraints/func.sdc)
+		flow/layout_image.py flow/unit_image.py flow/renamer.sdc constraints/func.sdc)
 	$(OPENROAD_RUN) flow/place.tcl 2>&1 | tee $(FLOW_LOGS)/3_place.log
 	python3 flow/layout_image.py $(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/3_place.png
+	python3 flow/unit_image.py $(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/3_place_units.png
 
 # CLOCK TREE AND REPAIR AT BOTH CORNERS
 LATE_STAGE_TCL := flow/load_corners.tcl flow/design.tcl flow/reports.tcl flow/renamer.sdc constraints/func.sdc
@@ -81,9 +82,9 @@ $(FLOW_RESULTS)/5_2_eco.odb: $(FLOW_RESULTS)/5_route.odb $(call hashed,$(LATE_ST
 # FILL, FINAL VIEWS AND PICTURE
 final: $(FLOW_RESULTS)/6_final.odb
 
-$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_2_eco.odb $(call hashed,$(LATE_STAGE_TCL) flow/final.tcl flow/layout_image.py)
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_2_eco.odb $(call hashed,$(LATE_STAGE_TCL) flow/final.tcl flow/route_image.py)
 	$(OPENROAD_RUN) flow/final.tcl 2>&1 | tee $(FLOW_LOGS)/6_final.log
-	python3 flow/layout_image.py $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.png
+	python3 flow/route_image.py $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.png
 
 # GDS
 # Streamed by the platform's own KLayout set-up with the results folder as

@@ -23,6 +23,8 @@ report_summary "global route"
 # so that no clock net is rerouted. Legalizing and rerouting the repair
 # moved hold at the snapshot macros' data pins from +10 to -61 ps in one
 # pass, so the repair is repeated on the new routes, three rounds at most.
+# Slew keeps the 20% margin of placement, which covers the gap between
+# global and extracted routes that run r07 showed.
 # Detailed routing starts only when setup is within 25 ps and hold within
 # 5 ps. The router gains about 20 ps of setup on this kit, and the ECO
 # stage takes the last hold misses.
@@ -31,8 +33,8 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus FIRM
     }
 }
-repair_design
 for {set round 1} {$round <= 3} {incr round} {
+    repair_design -slew_margin 20 -cap_margin 20
     repair_timing -setup_margin 0 -hold_margin 10 -verbose
     global_route -start_incremental
     detailed_placement

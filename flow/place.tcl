@@ -16,6 +16,13 @@ foreach inst [$block getInsts] {
 set density [expr {min(0.85, $used / $core_area + 0.10)}]
 puts [format "placement: utilization %.1f%%, target density %.2f" [expr {100.0 * $used / $core_area}] $density]
 global_placement -timing_driven -density $density -pad_left 1 -pad_right 1
+
+# The register port flops are released for legalization and repair.
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM" && [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+        $inst setPlacementStatus PLACED
+    }
+}
 write_db $results/3_1_place_gp.odb
 
 # SCAN CHAINS
@@ -23,8 +30,14 @@ source flow/scan_stitch.tcl
 estimate_parasitics -placement
 
 # PORT BUFFERS AND REPAIR
+# Slew and capacitance are repaired to 80% of their limits in every stage up
+# to global routing. In run r07 the worst nets (map entry flops driving read
+# ports and snapshot data across the die) read up to 1.20 times their global
+# route slew once extracted, and 113 pins ended over 320 ps.
+set slew_margin 20
+set cap_margin 20
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_L/H
 global_connect

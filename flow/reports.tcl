@@ -157,6 +157,29 @@ proc report_summary {stage} {
             puts "$stage: $words slack $corner $slack ps"
         }
     }
+    puts [format "%s: max slew violations %d, worst slew slack %.1f ps" $stage [sta::max_slew_violation_count] \
+        [sta::max_slew_check_slack]]
+    report_clock_pin_slew $stage
     report_tns
     report_design_area
+}
+
+# Worst slew at the registers' and macros' clock pins, by clock, at the slow
+# corner.
+proc report_clock_pin_slew {stage} {
+    set worst {}
+    foreach pin [get_pins -hierarchical */CLK] {
+        set clocks [get_property $pin clocks]
+        if {$clocks eq ""} {
+            continue
+        }
+        set clock [get_property [lindex $clocks 0] name]
+        set slew [get_property $pin slew_max]
+        if {![dict exists $worst $clock] || $slew > [lindex [dict get $worst $clock] 0]} {
+            dict set worst $clock [list $slew [get_full_name $pin]]
+        }
+    }
+    dict for {clock entry} $worst {
+        puts [format "%s: clock pin slew %s %.1f ps at %s" $stage $clock {*}$entry]
+    }
 }

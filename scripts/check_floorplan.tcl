@@ -21,14 +21,19 @@ proc microns {value} {
 }
 
 # OUTLINE
+# Fixed at RTL freeze: a 203.04 x 101.52 um core in a 205.2 x 102.6 um die.
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set site [expr {0.054 * $dbu}]
-foreach {name box} [list die $die core $core] {
-    set width [$box dx]
-    set height [$box dy]
-    result "outline $name" [expr {abs($width - 2 * $height) <= $site}] \
-        [format "%.3f x %.3f um" [microns $width] [microns $height]]
+foreach {name box left bottom right top} [list die $die 0 0 205.2 102.6 core $core 1.08 0.54 204.12 102.06] {
+    set found [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {microns $value}]
+    set exact 1
+    foreach value $found expected [list $left $bottom $right $top] {
+        if {abs($value - $expected) > 0.0005} {
+            set exact 0
+        }
+    }
+    result "outline $name" $exact [format "(%.3f %.3f) (%.3f %.3f) um, (%s %s) (%s %s) fixed" {*}$found $left $bottom $right $top]
 }
 
 # UTILIZATION

@@ -92,3 +92,10 @@ max = 5
 [[goal]]
 figure = "bench_flush_cycles"
 max = 4
+
+# outline fixed at RTL freeze: 53% starting utilization of the frozen
+# netlist gives a 2:1 die of 205.2 x 102.6 um
+[[goal]]
+figure = "die_area_um2"
+min = 20840
+max = 21270
