@@ -3,7 +3,7 @@ CONFIG := signoff/renamer.toml
 JOBS ?= 8
 SIGNOFF := signoff run $(CONFIG) -j $(JOBS)
 
-.PHONY: help lock bench mutants coverage unit params reset-x scan early ci signoff
+.PHONY: help lock bench mutants coverage unit params reset-x scan unit-count early ci signoff
 
 help:
 	@echo "make bench      lock, design and testbench checks on the RTL"
@@ -12,6 +12,7 @@ help:
 	@echo "make params     testbench at NUM_PREGS 320 and 512"
 	@echo "make reset-x    four-state reset simulation in Icarus"
 	@echo "make scan       shift simulation through every scan chain"
+	@echo "make unit-count cells by unit from a hierarchical synthesis"
 	@echo "make place      synthesis and the flow through placement"
 	@echo "make early      early sign-off on the placed database"
 	@echo "make ci         everything that CI runs"
@@ -54,6 +55,9 @@ SCAN_DB ?= build/renamer/6_final.odb
 
 scan:
 	bash tests/scan/shift_sim.sh $(SCAN_DB)
+
+unit-count:
+	bash scripts/unit_count.sh runs/excerpts/unit_count.txt
 
 ci:
 	bash .ci/checks.sh

@@ -26,10 +26,56 @@ Function
 
 Any value of ``NUM_PREGS`` from 320 to 512 is legal and keeps 9-bit tags and
 the one-group-a-cycle rate. The block is built with 320, the legal value that
-comes nearest 50,000 instances. The first synthesis gave 93,595 cells at 384
-and 89,349 at 320, so no legal value reaches the planned size. The busy
-table's 24 selects and 16 set and clear decoders and the map's 24 read ports
-cost far more than the first estimate (runs/).
+comes nearest the planned 50,000 instances. No legal value reaches it, so the
+planned size is corrected to about 90,000 instances at synthesis. The first
+synthesis gave 93,595 cells at 384 and 89,349 at 320, and the frozen netlist
+has 89,712 at 320. Placement, the clock tree and repair add about a tenth. The
+instance figure of the statement of work is not met, and it stays listed in
+signoff/pending.
+
+The busy table's 24 selects and 16 set and clear decoders and the map's 24
+read ports cost far more than the first estimate. The count by unit comes
+from a hierarchical synthesis (scripts/unit_count.sh, runs/excerpts/unit_count.txt).
+It maps each unit on its own, so its total of 85,989 is 4% under the flat
+netlist, and the top level carries 208 constant slot bits that flat synthesis
+removes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Share
+   * - Busy table (``u_busy``)
+     - 26,574
+     - 30.9%
+   * - Map (``u_map``)
+     - 20,199
+     - 23.5%
+   * - Free list (``u_free_list``)
+     - 12,956
+     - 15.1%
+   * - Retirement map (``u_retire_map``)
+     - 6,130
+     - 7.1%
+   * - Dependency matrix (``u_dep``)
+     - 3,005
+     - 3.5%
+   * - Register port (``u_reg_port``)
+     - 2,743
+     - 3.2%
+   * - Snapshots (``u_snapshot``, macros as one cell each)
+     - 2,443
+     - 2.8%
+   * - Reset synchronizers and stage clock gates
+     - 13
+     - 0.0%
+   * - Top level (pipeline registers and glue)
+     - 11,926
+     - 13.9%
+   * - Total
+     - 85,989
+     - 100%
 
 Pipeline
 --------
