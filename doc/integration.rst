@@ -7,8 +7,9 @@ The port behaviour itself is in the interface note (doc/interface.rst).
 Placement in the column
 -----------------------
 
-- The block is a 2:1 rectangle with its long side south. Decoder and scheduler
-  abut the south edge, which carries every decode, dispatch, writeback,
+- The block is a 2:1 rectangle with its long side south, 205.2 x 102.6 um
+  (core 203.04 x 101.52 um). The outline was fixed at RTL freeze and does
+  not move with later runs. Decoder and scheduler abut the south edge, which carries every decode, dispatch, writeback,
   retire and flush pin on M5 and M7.
 - The south pin order is written by pins/make_pin_order.py into
   pins/renamer.pins, west to east: slot 0 to slot 7 (each slot's decode

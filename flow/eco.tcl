@@ -16,6 +16,51 @@ set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
+
+# SLEW BY DRIVER SIZE
+# Drivers of nets within 10 ps of the 320 ps slew limit at SS take the next
+# drive of their own type and Vt. Buffering on extracted wires stopped the
+# router (run r08), while a resized cell routes like any timing repair.
+set_max_transition 310 [current_design]
+utl::redirectStringBegin
+report_check_types -max_slew -violators
+set slew_report [utl::redirectStringEnd]
+set_max_transition 320 [current_design]
+set dont_use_names [string trim [read [open $::env(CELL_LIST_DIR)/dont_use.txt]]]
+set slow_drivers {}
+foreach line [split $slew_report "\n"] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+        continue
+    }
+    set net [get_nets -of_objects [get_pins [string map [list "\[" "\\\[" "\]" "\\\]"] $pin_name]]]
+    set driver [get_pins -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} {
+        error "eco: net [get_full_name $net] of $pin_name has no single driver"
+    }
+    dict set slow_drivers [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getName] [get_full_name $net]
+}
+set database [ord::get_db]
+dict for {name net} $slow_drivers {
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.+x)([0-9]+)(f?_ASAP7_75t_\w+)$} $master -> stem drive suffix]} {
+        error "eco: no larger drive for $master of $name on $net"
+    }
+    set larger ""
+    for {set size [expr {$drive + 1}]} {$size <= $drive + 4 && $larger eq ""} {incr size} {
+        set candidate $stem$size$suffix
+        if {[$database findMaster $candidate] ne "NULL" && $candidate ni $dont_use_names} {
+            set larger $candidate
+        }
+    }
+    if {$larger eq ""} {
+        error "eco: no larger drive for $master of $name on $net"
+    }
+    $inst swapMaster [$database findMaster $larger]
+    puts "eco: $name from $master to $larger for the slew on $net"
+}
+puts "eco: [dict size $slow_drivers] drivers resized for slew"
+
 repair_timing -setup_margin 0 -hold_margin 5 -verbose
 
 # PLACEMENT OF NEW AND RESIZED CELLS
