@@ -91,30 +91,26 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [llength $changed] cells added, resized or moved"
 
-# ROUTES OF TOUCHED NETS
-# A net whose pins changed keeps its old wires unless they are destroyed,
-# and the detailed router would then work around them.
-set nets {}
-foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set nets [$net getName] $net
+# ROUTES
+# Every signal wire is rerouted from the kept global routes once any cell has
+# changed. Rerouting only the touched nets stopped the router three times
+# with DRT-1231 on a scan input that the ECO had not touched (runs r08 and
+# r10), and the router's incremental passes still sweep the whole block.
+set nets 0
+if {[llength $changed]} {
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr nets
         }
     }
 }
-dict for {name net} $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-puts "eco: [dict size $nets] nets rerouted"
+puts "eco: $nets nets rerouted"
 global_route -end_incremental -congestion_report_file $reports/5_2_eco_congestion.rpt
 
 # DETAILED ROUTE
 # With no net touched the routing stands as it is, and the router is not run.
-if {[dict size $nets]} {
+if {$nets} {
     set_thread_count 8
     detailed_route -output_drc $reports/5_2_eco_drc.rpt -verbose 1
 }
