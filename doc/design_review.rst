@@ -57,8 +57,10 @@ found by our own work get rows after these.
        edge 3.
      - bench figure ``flush_cycles`` (at most 4) and a check on every flush;
        the refill read has +15.0 ps of setup slack after the clock tree (run
-       r05) and +2.7 ps at sign-off after routing, where it is the worst
-       setup path of the block (run r07)
+       r05), +2.7 ps at sign-off after routing, where it was the worst
+       setup path of the block (run r07), and +22.4 ps from
+       ``flush_snap_id_q`` and +7.0 ps from ``restore_second_q`` on the
+       final database of run r10, which passed sign-off
    * - R6
      - A source that reads the destination of an earlier slot of its group
        sees the stale busy bit of the new tag and is dispatched ready.
@@ -98,7 +100,9 @@ found by our own work get rows after these.
      - minor
      - Port banks use plain enables on the ungated tree.
      - port skew after clock tree synthesis: 23.8 ps against 62.5 ps (run
-       r05), and 27.5 ps at sign-off after routing (run r07)
+       r05), 27.5 ps at sign-off after routing (run r07), and 41.5 ps at
+       sign-off in run r10, where the register port's counters moved to the
+       north-west corner with it
    * - C1
      - A retirement in the cycle of ``flush_full`` moves the retire head only
        at edge 2, while the free list was read at the old retire head in cycle

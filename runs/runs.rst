@@ -95,7 +95,25 @@ Runs
      - not routed
      -
      - r09_snapshot_row_gap.rst
+   * - r10
+     - GDS and whole sign-off, SIGNOFF PASS
+     - +2.5
+     - 0
+     - +4.0
+     - 0
+     - 0
+     - 10,497
+     - r10_register_port_and_slew_margin.rst
+   * - r11
+     - clock tree, scan chains re-stitched (trial)
+     - +3.7
+     - 0
+     - +7.8
+     - not routed
+     - not routed
+     -
+     - r11_scan_restitch.rst
 
 Slack is at SS (hold at the worse of SS and FF from r05 on), with ideal clocks up to r04,
 5% derates and the specification's uncertainty. Cell area leaves out the macros (1,434 um2).
-The figures of r07 are the sign-off tool's, on extracted parasitics.
+The figures of r07 and r10 are the sign-off tool's, on extracted parasitics.
