@@ -116,6 +116,11 @@ foreach iterm $macro_clock_pins {
 global_connect
 detailed_placement
 
+# SCAN CHAINS ON THE TREE
+# The chains are stitched again by clock leaf, from the latest-clocked leaf
+# to the earliest, so that few scan-in hops need hold buffers.
+source flow/scan_restitch.tcl
+
 # CONSTRAINTS ON THE TREE
 # The port budgets count from the mean arrival at the registers, so the SDC
 # is read again once the tree is built.
@@ -136,6 +141,9 @@ repair_design -slew_margin 20 -cap_margin 20
 # session. Hold gets 10 ps of margin, because routing and the signoff's own
 # extraction move it by a few ps at the fast corner.
 repair_timing -setup_margin 0 -hold_margin 10 -verbose
+
+# The repair buffers join the supply nets here, as in placement.
+global_connect
 
 # DETAILED PLACEMENT
 detailed_placement

@@ -61,7 +61,9 @@ dict for {name net} $slow_drivers {
 }
 puts "eco: [dict size $slow_drivers] drivers resized for slew"
 
-repair_timing -setup_margin 0 -hold_margin 5 -verbose
+# Setup keeps 5 ps of margin: r10 ended the ECO at +2.5 ps on the
+# register port's crossing, and its extraction read the same at sign-off.
+repair_timing -setup_margin 5 -hold_margin 5 -verbose
 
 # PLACEMENT OF NEW AND RESIZED CELLS
 # Cells that the repair left alone are locked, so that legalization moves

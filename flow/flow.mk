@@ -61,7 +61,7 @@ LATE_STAGE_TCL := flow/load_corners.tcl flow/design.tcl flow/reports.tcl flow/re
 
 cts: $(FLOW_RESULTS)/4_cts.odb
 
-$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(call hashed,$(LATE_STAGE_TCL) flow/cts.tcl)
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(call hashed,$(LATE_STAGE_TCL) flow/cts.tcl flow/scan_restitch.tcl)
 	$(OPENROAD_RUN) flow/cts.tcl 2>&1 | tee $(FLOW_LOGS)/4_cts.log
 
 # ROUTING
