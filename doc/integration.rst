@@ -2,25 +2,88 @@ Integration notes
 =================
 
 These notes are for the team that places the renamer in the front-end column.
-The port behaviour itself is in the interface note (doc/interface.rst).
+The port behaviour itself is in the interface note (doc/interface.rst), and
+the views are listed under Hand-off views below. Figures marked with a run
+come from that run's final database (runs/runs.rst).
 
-Placement in the column
------------------------
+Outline and edges
+-----------------
 
-- The block is a 2:1 rectangle with its long side south, 205.2 x 102.6 um
-  (core 203.04 x 101.52 um). The outline was fixed at RTL freeze and does
-  not move with later runs. Decoder and scheduler abut the south edge, which carries every decode, dispatch, writeback,
-  retire and flush pin on M5 and M7.
-- The south pin order is written by pins/make_pin_order.py into
-  pins/renamer.pins, west to east: slot 0 to slot 7 (each slot's decode
-  fields, then its dispatch fields, every bus LSB first), the group fields of
-  decode and dispatch, writeback lanes 0 to 7, retire lanes 0 to 7 and the
-  flush fields at the east end. The neighbours' pins must follow the same
-  order.
-- The north edge carries the clocks, resets, register port and scan pins,
-  west of the snapshot macros.
-- Signals use M1 to M7 only. M8 and M9 carry the power mesh, and the block's
-  power pins are on M9.
+The block is a 2:1 rectangle with its long side south, 205.2 x 102.6 um, with
+a core of 203.04 x 101.52 um set 1.08 um in from the west and east edges and
+0.54 um in from the south and north edges. The outline was fixed at RTL freeze
+and does not move with later runs. Cells, signal wires and obstructions stay
+inside the core. Only the signal pins reach the die edge.
+
+South edge:
+
+- Decoder and scheduler abut here. Every decode, dispatch, writeback, retire
+  and flush pin is on this edge, on M5 and M7 alternately.
+- Pin shapes are 0.25 um deep from the die edge, 0.024 um wide on M5 and
+  0.032 um wide on M7, each on a track of its layer (M5 pitch 0.048 um, M7
+  pitch 0.064 um). The pins are spread evenly over the core's width.
+- The order is written by pins/make_pin_order.py into pins/renamer.pins, west
+  to east: slot 0 to slot 7 (each slot's decode fields, then its dispatch
+  fields, every bus LSB first), the group fields of decode and dispatch,
+  writeback lanes 0 to 7, retire lanes 0 to 7 and the flush fields at the east
+  end. The neighbours' pins must follow the same order, so that the wires
+  between them run straight across the abutment.
+- The 0.54 um between the core and the die edge holds only the pin shapes.
+  A neighbour that abuts here must meet each pin at the same x and keep its
+  other M5 and M7 shapes one spacing away from the block's pins.
+
+North edge:
+
+- The clocks, resets, register port and scan pins are placed here, between
+  the core's west corner and 2 um short of the first snapshot macro, with the
+  same pin shapes as on the south edge.
+- The snapshot SRAMs stand in two rows against the north core edge from
+  about x = 45 um to x = 160 um. No pin is placed over them, and a neighbour
+  abutting the north edge sees only the M8 and M9 mesh above them.
+- The register-port flops, the two synchronizers and the holding register sit
+  under the north pins, so the ``reg_clk`` tree and the register-port wires
+  stay short. The requester's flops should be placed near the north edge for
+  the same reason.
+
+West and east edges carry no pins. The free-list register files stand
+against the east core edge.
+
+Layers and power
+----------------
+
+- Signals use M1 to M7 only. M8 and M9 carry the block's supply mesh, and the
+  chip connects to it on M9.
+- The mesh: M8 straps 0.96 um wide at a 5.4 um pitch (offset 1.0 um), M9
+  straps 1.6 um wide at a 10.8 um pitch (offset 5.4 um), VDD and VSS in pairs
+  1.0 um apart. The LEF abstract gives every M9 strap as a VDD or VSS pin
+  shape.
+- The static IR drop limit is 2% of 0.63 V per rail (12.6 mV). Sign-off feeds
+  the mesh at every M9 strap as an ideal supply, so the figure below is the
+  block's own share. The chip's drop from its bumps to those straps adds to
+  it and must fit in the rest of the chip's budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - Power on the workload, TT
+     - 88.2 mW (macros 63.0 mW, clock 5.3 mW, leakage 1.8 mW)
+     - r10 sign-off
+   * - Static IR drop, VSS
+     - 0.99% (6.92 mV)
+     - r10 sign-off
+   * - Static IR drop, VDD
+     - 0.95% (6.66 mV)
+     - r10 sign-off
+   * - Macro power assumed for the drop
+     - 2 mW per 64x28 SRAM, 3.5 mW per 64x64 register file (29 mW in all)
+     - specification
+
+The macro figures are estimates. Both macros ship a typical view only, with no
+layout, so their power, their timing at SS and FF and their pin capacitances
+are taken from that view (see Estimates and unchecked items).
 
 Clocks and resets
 -----------------
@@ -39,19 +102,22 @@ Clocks and resets
    * - ``reg_rst_n``
      - Low for at least 8 ``reg_clk`` cycles with ``reg_clk`` running
 
-Each reset is synchronized inside the block, so either may be asserted
-asynchronously. The two clocks are unrelated, and the only paths between them
-are inside the register port.
+Each reset enters through a two-flop synchronizer, so either may be asserted
+asynchronously and released at any time. The 64-cycle core reset also covers
+five ``reg_clk`` cycles at the nominal clocks, which lets an acknowledge
+already in flight reach ``reg_clk`` before the core answers again. Either reset
+may be applied alone, and neither needs the other.
 
-Bring-up after reset
---------------------
+Bring-up after reset:
 
-- Dispatch must wait for ``dsp_credit_ready`` before it grants its initial
-  credits. A pulse while it is low is lost.
-- ``dec_ready`` rises when the free list has been filled, at most 48 cycles
-  after ``rst_n`` rises.
-- Writeback, retire and flush must stay idle until the first group has been
-  dispatched.
+1. Release ``rst_n`` and ``reg_rst_n`` in either order.
+2. ``dsp_credit_ready`` rises two to three cycles after ``rst_n`` rises.
+   Dispatch must wait for it before it grants its initial credits, because a
+   credit pulse while it is low is lost.
+3. ``dec_ready`` rises when the free list has been filled, at most 48 cycles
+   after ``rst_n`` rises.
+4. Writeback, retire and flush stay idle until the first group has been
+   dispatched.
 
 Rules the neighbours must keep
 ------------------------------
@@ -63,20 +129,145 @@ Rules the neighbours must keep
   and the cycle before it. The scheduler must catch those itself.
 - Retire returns a tag only when no retirement-map entry names it.
 
-Timing views
-------------
+Port timing
+-----------
 
-Port budgets are counted from the mean clock arrival at the port registers:
-decode inputs 560 ps, writeback and flush 680 ps, retire 500 ps, dispatch and
-``dec_ready`` outputs 625 ps, the register port 4 ns against ``reg_clk``.
-Every input is registered at once and every output comes from a flop through
-at most the reset and valid gating. The inputs are timed with a ``BUFx4``
-driver and the outputs with a 4 fF load.
+Port budgets are counted from the mean clock arrival at the block's
+registers, so a neighbour's flop clocked at that mean arrival sees the full
+budget. Every input is registered at once and every output comes from a flop
+through at most the reset and valid gating. The inputs are timed with a
+``BUFx4`` driver and the outputs with a 4 fF load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget outside the block
+   * - ``dec_*`` inputs
+     - ``clk``
+     - 560 ps
+   * - ``wb_*``, ``flush_*``, ``dsp_credit``
+     - ``clk``
+     - 680 ps
+   * - ``ret_*``
+     - ``clk``
+     - 500 ps
+   * - ``dsp_*`` outputs, ``dec_ready``
+     - ``clk``
+     - 625 ps
+   * - ``reg_req``, ``reg_addr``, ``reg_ack``, ``reg_rdata``
+     - ``reg_clk``
+     - 4 ns
+
+.. list-table:: Mean clock arrival at the registers (r10 sign-off)
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - 379.5 ps
+     - 289.4 ps
+     - 238.8 ps
+   * - ``reg_clk``
+     - 60.8 ps
+     - 45.0 ps
+     - 36.0 ps
+
+The chip's tree must deliver ``clk`` to the block's ``clk`` pin so that the
+neighbours' port registers are clocked near the block's mean arrival. The
+hand-off SDC writes these arrivals out as numbers, and the Liberty views
+contain the tree's insertion delay in their arcs. Port skew against the mean
+was at most 41.5 ps in r10 (limit 62.5 ps).
+
+Register-port crossing
+----------------------
+
+The register port is the only path between ``clk`` and ``reg_clk``. The
+request and acknowledge levels cross through two-flop synchronizers, and the
+held address and read-data words are stable for at least two cycles of the
+receiving clock before they are sampled. Each crossing path is bounded to one
+``clk`` period (1.25 ns) with ``set_max_delay -ignore_clock_latency``, and
+hold is not checked across it. The requester must keep ``reg_addr`` stable
+from raising ``reg_req`` until ``reg_ack`` rises, and must raise ``reg_req``
+only while ``reg_ack`` is low.
 
 Test
 ----
 
-Scan shift runs at 10 ns on both clocks with ``scan_en`` high. There are 24
-chains: chains 0 to 22 on ``clk`` and chain 23 on ``reg_clk``. The scan flops
-have an inverted output, so data inverts along each chain. The macros are not
+Scan shift runs at 10 ns on both clocks with ``scan_en`` high. ``scan_en`` is
+held low in function. Scan inputs and outputs are timed against their chain's
+clock, and in shift every scan port gets 40% of the 10 ns period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops
+   * - ``scan_in[0]`` to ``scan_in[22]``, ``scan_out`` alike
+     - ``clk``
+     - 255 or 256 each
+   * - ``scan_in[23]``, ``scan_out[23]``
+     - ``reg_clk``
+     - 50
+
+The chains are stitched again after the clock tree, by clock leaf, so their
+order follows the layout and can change with each run. The test program must
+take the order from the final netlist. The scan flops have an inverted
+output, so data inverts at every flop along a chain. The macros are not
 scanned, and the two flops of each reset synchronizer are not on a chain.
+
+Hand-off views
+--------------
+
+``make handoff`` builds every view from the final database into
+build/handoff/, and ``make signoff`` builds them as well. None of them is kept
+in the repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - View
+   * - renamer.gds
+     - Layout with fill, from the final stage
+   * - renamer.lef
+     - Abstract: die size, signal pins on their edges and layers, M1 to M7
+       obstructions over the core, M8 and M9 supply straps as VDD and VSS pins
+   * - renamer_ss.lib, renamer_ff.lib
+     - Port timing at SS (0.63 V, 100 C) and FF, from the extracted final
+       database with the clock tree propagated
+   * - renamer_ss.spef, renamer_ff.spef
+     - Parasitics of the slow and fast corners, from the extraction that the
+       Liberty views use
+   * - renamer.v, renamer_logic.v
+     - Final netlist, and the same without fill, tap and decap cells
+   * - renamer_func_ss.sdc and the other mode and corner files
+     - Constraints for ``func`` and ``shift`` with the mean arrivals as numbers
+   * - renamer_tech.tcl
+     - Technology set-up for a chip-level OpenROAD session
+   * - renamer.pins
+     - Pin order, edge and layer of every pin
+
+Estimates and unchecked items
+-----------------------------
+
+- Both macros (fakeram7_64x28 and fakeregfile_64x64) have a typical Liberty
+  view only. It stands in at SS and FF under a 10% delay derate, so every
+  figure that depends on a macro's timing, power or pin capacitance is an
+  estimate. That covers the macro paths in the Liberty views, the power and
+  the IR drop.
+- The macros ship no layout, so their GDS cells are empty and DRC sees only
+  their abstract.
+- The kit has no LVS deck. Sign-off traces the metal of the GDS to every pin
+  and port instead.
+- Power comes from a workload run without cell delays, so glitch power is
+  left out.
+- The IR drop assumes ideal supplies at every M9 strap. The chip's own drop is
+  not included.
+- The Liberty views are the block's own timing at two corners. Flat timing of
+  the block inside the chip has not been run, because the chip is not
+  available here.

@@ -61,9 +61,10 @@ dict for {name net} $slow_drivers {
 }
 puts "eco: [dict size $slow_drivers] drivers resized for slew"
 
-# Setup keeps 5 ps of margin: r10 ended the ECO at +2.5 ps on the
-# register port's crossing, and its extraction read the same at sign-off.
-repair_timing -setup_margin 5 -hold_margin 5 -verbose
+# Setup is repaired to zero. With 5 ps of setup margin the repair reached
+# resizing on 281 endpoints and stopped with RSZ-0074 on a net whose global
+# route no longer reached its pins (run r12).
+repair_timing -setup_margin 0 -hold_margin 5 -verbose
 
 # PLACEMENT OF NEW AND RESIZED CELLS
 # Cells that the repair left alone are locked, so that legalization moves
