@@ -3,7 +3,7 @@ CONFIG := signoff/renamer.toml
 JOBS ?= 8
 SIGNOFF := signoff run $(CONFIG) -j $(JOBS)
 
-.PHONY: help lock bench mutants coverage unit params reset-x scan unit-count early ci signoff
+.PHONY: help lock bench mutants coverage unit params reset-x scan unit-count early ci signoff handoff check-handoff check-handoff-faults
 
 help:
 	@echo "make bench      lock, design and testbench checks on the RTL"
@@ -17,7 +17,10 @@ help:
 	@echo "make early      early sign-off on the placed database"
 	@echo "make ci         everything that CI runs"
 	@echo "make gds        the flow through clock tree, routing, ECO and GDS"
+	@echo "make handoff    GDS, LEF, Liberty, netlists, SPEF, SDC and set-up script in build/handoff"
 	@echo "make signoff    whole sign-off and the project checks"
+	@echo "make check-handoff         hand-off LEF and Liberty against the netlist, die and pin order (HANDOFF_DIR)"
+	@echo "make check-handoff-faults  the hand-off check on damaged copies of the views"
 
 # SIGN-OFF GROUPS
 lock:
@@ -38,7 +41,7 @@ early: build/renamer/3_place.odb
 # The whole sign-off runs on the final database and GDS, then the project's
 # own checks, which run even when the sign-off fails. It takes hours.
 # RECORD=--record writes the figures to runs/signoff.csv.
-signoff: gds
+signoff: gds handoff
 	status=0; $(SIGNOFF) $(RECORD) || status=1; bash scripts/project_checks.sh || status=1; exit $$status
 
 # PROJECT SIMULATIONS
@@ -61,5 +64,12 @@ unit-count:
 
 ci:
 	bash .ci/checks.sh
+
+# HAND-OFF CHECKS
+check-handoff:
+	HANDOFF_DIR=$(HANDOFF_DIR) openroad -threads 1 -no_init -no_splash -exit scripts/check_handoff.tcl
+
+check-handoff-faults:
+	bash tests/handoff/damaged.sh $(HANDOFF_DIR)
 
 -include flow/flow.mk

@@ -52,11 +52,11 @@ Layers and power
 ----------------
 
 - Signals use M1 to M7 only. M8 and M9 carry the block's supply mesh, and the
-  chip connects to it on M9.
+  chip connects to it on M9 (or on M8 between the M9 straps).
 - The mesh: M8 straps 0.96 um wide at a 5.4 um pitch (offset 1.0 um), M9
   straps 1.6 um wide at a 10.8 um pitch (offset 5.4 um), VDD and VSS in pairs
-  1.0 um apart. The LEF abstract gives every M9 strap as a VDD or VSS pin
-  shape.
+  1.0 um apart. The LEF abstract gives every M8 and M9 strap as a VDD or VSS
+  pin shape.
 - The static IR drop limit is 2% of 0.63 V per rail (12.6 mV). Sign-off feeds
   the mesh at every M9 strap as an ideal supply, so the figure below is the
   block's own share. The chip's drop from its bumps to those straps adds to
@@ -236,7 +236,7 @@ in the repository.
      - Layout with fill, from the final stage
    * - renamer.lef
      - Abstract: die size, signal pins on their edges and layers, M1 to M7
-       obstructions over the core, M8 and M9 supply straps as VDD and VSS pins
+       obstructions, M8 and M9 supply straps as VDD and VSS pins
    * - renamer_ss.lib, renamer_ff.lib
      - Port timing at SS (0.63 V, 100 C) and FF, from the extracted final
        database with the clock tree propagated
@@ -245,12 +245,49 @@ in the repository.
        Liberty views use
    * - renamer.v, renamer_logic.v
      - Final netlist, and the same without fill, tap and decap cells
-   * - renamer_func_ss.sdc and the other mode and corner files
-     - Constraints for ``func`` and ``shift`` with the mean arrivals as numbers
+   * - renamer_func_ss.sdc, renamer_func_ff.sdc, renamer_shift_ss.sdc,
+       renamer_shift_ff.sdc
+     - Constraints for ``func`` and ``shift`` with the mean arrivals as
+       numbers. renamer_func.sdc and renamer_shift.sdc are the SS files.
    * - renamer_tech.tcl
      - Technology set-up for a chip-level OpenROAD session
    * - renamer.pins
      - Pin order, edge and layer of every pin
+
+Notes on the views:
+
+- The M1 to M7 obstructions cover the whole die, not only the core, because
+  the block's own wiring reaches into the margin between core and die between
+  the pins. Only each signal pin and its spacing is left open.
+- The Liberty views are written one corner per session, with only that
+  corner's cell libraries loaded, from the extracted final database with the
+  clock tree propagated. They are written from the ``func`` constraints
+  without the input driving cell, so that no driver delay is counted into the
+  arcs. Every input has a setup and a hold arc against its clock, and every
+  output a clock-to-output arc. ``rst_n`` and ``reg_rst_n`` have a setup arc
+  only, from their 1,250 ps bound, and ``scan_en`` has none, because it is
+  held low in ``func``.
+- The platform's extraction rules hold one process corner, so
+  renamer_ss.spef and renamer_ff.spef hold the same extraction. Sign-off
+  scales its own extraction to maximum and minimum RC.
+- In the SDC files an input's budget is written as the budget plus the mean
+  arrival and an output's as the budget less it, in ps. Sign-off counts the
+  same budgets from a reference register whose arrival carries the 5% clock
+  derate, about 26 ps later than the mean at SS. So against the hand-off SDC
+  the block's inputs show about 26 ps more slack and its outputs about 26 ps
+  less than in sign-off.
+- renamer_tech.tcl needs ``asap7_platform`` set to the ASAP7 platform folder
+  before it is sourced. It reads the technology, cell and macro LEFs and the
+  Liberty files of both corners (``asap7_corners`` can name one). OpenROAD
+  takes ``set_dont_use`` only once a design is loaded, so the yield-approved
+  list is applied by ``renamer_dont_use`` after ``read_db`` or
+  ``link_design``, or at once when a design is already loaded.
+- ``make handoff`` ends with scripts/check_handoff.tcl, which reads the LEF
+  and both Liberty files back and fails unless every netlist port is in both
+  with the same direction, the LEF size equals the die, and every pin lies on
+  the edge and layer, and in the order, that renamer.pins gives.
+  ``make check-handoff-faults`` shows it failing on damaged copies of the
+  views.
 
 Estimates and unchecked items
 -----------------------------

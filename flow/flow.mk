@@ -112,3 +112,46 @@ check-floorplan:
 
 ci-flow: place
 	$(MAKE) check-cells check-slvt check-floorplan
+
+# HAND-OFF VIEWS
+# Every view is written from the final database into build/handoff. The
+# Liberty models and the constraints are written one corner per session.
+HANDOFF_DIR := build/handoff
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,renamer.gds renamer.lef renamer.v renamer_logic.v renamer_tech.tcl \
+	renamer_ss.spef renamer_ff.spef renamer_ss.lib renamer_ff.lib renamer_func.sdc renamer_shift.sdc \
+	renamer_func_ss.sdc renamer_func_ff.sdc renamer_shift_ss.sdc renamer_shift_ff.sdc renamer.pins)
+HANDOFF_SETUP := $(HANDOFF_DIR)/renamer.v $(HANDOFF_DIR)/renamer_tech.tcl
+
+handoff: $(HANDOFF_VIEWS)
+	set -o pipefail; HANDOFF_DIR=$(HANDOFF_DIR) openroad -threads 1 -no_init -no_splash -exit scripts/check_handoff.tcl \
+		2>&1 | tee $(FLOW_LOGS)/handoff_check.log
+
+$(HANDOFF_DIR)/renamer.gds: $(FLOW_RESULTS)/6_final.gds
+	mkdir -p $(HANDOFF_DIR); cp $< $@
+
+$(HANDOFF_DIR)/renamer.pins: $(call hashed,pins/renamer.pins)
+	mkdir -p $(HANDOFF_DIR); cp pins/renamer.pins $@
+
+$(HANDOFF_DIR)/renamer.lef $(HANDOFF_DIR)/renamer.v $(HANDOFF_DIR)/renamer_logic.v $(HANDOFF_DIR)/renamer_tech.tcl \
+		$(HANDOFF_DIR)/renamer_ss.spef $(HANDOFF_DIR)/renamer_ff.spef &: $(FLOW_RESULTS)/6_final.odb \
+		$(CELL_LIST_DIR)/dont_use.txt $(call hashed,flow/handoff.tcl pins/renamer.pins)
+	export HANDOFF_DIR=$(HANDOFF_DIR); $(OPENROAD_RUN) flow/handoff.tcl 2>&1 | tee $(FLOW_LOGS)/handoff.log
+
+$(HANDOFF_DIR)/renamer_%.lib: $(HANDOFF_DIR)/renamer_%.spef $(HANDOFF_SETUP) \
+		$(call hashed,flow/handoff_liberty.tcl constraints/func.sdc)
+	export HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$*; $(OPENROAD_RUN) flow/handoff_liberty.tcl 2>&1 \
+		| tee $(FLOW_LOGS)/handoff_$*_lib.log
+
+$(HANDOFF_DIR)/renamer_func_%.sdc: $(HANDOFF_DIR)/renamer_%.spef $(HANDOFF_SETUP) \
+		$(call hashed,flow/handoff_sdc.tcl constraints/func.sdc)
+	export HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$* HANDOFF_MODE=func; $(OPENROAD_RUN) flow/handoff_sdc.tcl 2>&1 \
+		| tee $(FLOW_LOGS)/handoff_func_$*_sdc.log
+
+$(HANDOFF_DIR)/renamer_shift_%.sdc: $(HANDOFF_DIR)/renamer_%.spef $(HANDOFF_SETUP) \
+		$(call hashed,flow/handoff_sdc.tcl constraints/shift.sdc)
+	export HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$* HANDOFF_MODE=shift; $(OPENROAD_RUN) flow/handoff_sdc.tcl 2>&1 \
+		| tee $(FLOW_LOGS)/handoff_shift_$*_sdc.log
+
+# The constraints without a corner in their name are the slow corner's.
+$(HANDOFF_DIR)/renamer_func.sdc $(HANDOFF_DIR)/renamer_shift.sdc: $(HANDOFF_DIR)/renamer_%.sdc: $(HANDOFF_DIR)/renamer_%_ss.sdc
+	cp $< $@
