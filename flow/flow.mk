@@ -138,17 +138,17 @@ $(HANDOFF_DIR)/renamer.lef $(HANDOFF_DIR)/renamer.v $(HANDOFF_DIR)/renamer_logic
 	export HANDOFF_DIR=$(HANDOFF_DIR); $(OPENROAD_RUN) flow/handoff.tcl 2>&1 | tee $(FLOW_LOGS)/handoff.log
 
 $(HANDOFF_DIR)/renamer_%.lib: $(HANDOFF_DIR)/renamer_%.spef $(HANDOFF_SETUP) \
-		$(call hashed,flow/handoff_liberty.tcl constraints/func.sdc)
+		$(call hashed,flow/handoff_session.tcl flow/handoff_liberty.tcl constraints/func.sdc)
 	export HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$*; $(OPENROAD_RUN) flow/handoff_liberty.tcl 2>&1 \
 		| tee $(FLOW_LOGS)/handoff_$*_lib.log
 
 $(HANDOFF_DIR)/renamer_func_%.sdc: $(HANDOFF_DIR)/renamer_%.spef $(HANDOFF_SETUP) \
-		$(call hashed,flow/handoff_sdc.tcl constraints/func.sdc)
+		$(call hashed,flow/handoff_session.tcl flow/handoff_sdc.tcl constraints/func.sdc)
 	export HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$* HANDOFF_MODE=func; $(OPENROAD_RUN) flow/handoff_sdc.tcl 2>&1 \
 		| tee $(FLOW_LOGS)/handoff_func_$*_sdc.log
 
 $(HANDOFF_DIR)/renamer_shift_%.sdc: $(HANDOFF_DIR)/renamer_%.spef $(HANDOFF_SETUP) \
-		$(call hashed,flow/handoff_sdc.tcl constraints/shift.sdc)
+		$(call hashed,flow/handoff_session.tcl flow/handoff_sdc.tcl constraints/shift.sdc)
 	export HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$* HANDOFF_MODE=shift; $(OPENROAD_RUN) flow/handoff_sdc.tcl 2>&1 \
 		| tee $(FLOW_LOGS)/handoff_shift_$*_sdc.log
 
