@@ -1,7 +1,7 @@
 source flow/load_corners.tcl
 source flow/reports.tcl
 
-read_db $results/5_2_eco.odb
+read_db $results/5_3_eco_vt.odb
 set ::clock_tree_built 1
 source flow/design.tcl
 

@@ -74,15 +74,19 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(call hashed,$(LATE_ST
 	$(OPENROAD_RUN) flow/route.tcl 2>&1 | tee $(FLOW_LOGS)/5_route.log
 
 # TIMING ECO ON THE ROUTED DATABASE
-eco: $(FLOW_RESULTS)/5_2_eco.odb
+eco: $(FLOW_RESULTS)/5_3_eco_vt.odb
 
 $(FLOW_RESULTS)/5_2_eco.odb: $(FLOW_RESULTS)/5_route.odb $(call hashed,$(LATE_STAGE_TCL) flow/eco.tcl)
 	$(OPENROAD_RUN) flow/eco.tcl 2>&1 | tee $(FLOW_LOGS)/5_2_eco.log
 
+# THRESHOLD SWAP ON SETUP PATHS
+$(FLOW_RESULTS)/5_3_eco_vt.odb: $(FLOW_RESULTS)/5_2_eco.odb $(call hashed,$(LATE_STAGE_TCL) flow/eco_vt.tcl)
+	$(OPENROAD_RUN) flow/eco_vt.tcl 2>&1 | tee $(FLOW_LOGS)/5_3_eco_vt.log
+
 # FILL, FINAL VIEWS AND PICTURE
 final: $(FLOW_RESULTS)/6_final.odb
 
-$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_2_eco.odb $(call hashed,$(LATE_STAGE_TCL) flow/final.tcl flow/route_image.py)
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_3_eco_vt.odb $(call hashed,$(LATE_STAGE_TCL) flow/final.tcl flow/route_image.py)
 	$(OPENROAD_RUN) flow/final.tcl 2>&1 | tee $(FLOW_LOGS)/6_final.log
 	python3 flow/route_image.py $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.png
 
