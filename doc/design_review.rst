@@ -60,7 +60,8 @@ found by our own work get rows after these.
        r05), +2.7 ps at sign-off after routing, where it was the worst
        setup path of the block (run r07), and +22.4 ps from
        ``flush_snap_id_q`` and +7.0 ps from ``restore_second_q`` on the
-       final database of run r10, which passed sign-off
+       final database of run r10, which passed sign-off, and +16.2 ps and
+       +51.9 ps on the final database of the release run r12
    * - R6
      - A source that reads the destination of an earlier slot of its group
        sees the stale busy bit of the new tag and is dispatched ready.
@@ -102,7 +103,8 @@ found by our own work get rows after these.
      - port skew after clock tree synthesis: 23.8 ps against 62.5 ps (run
        r05), 27.5 ps at sign-off after routing (run r07), and 41.5 ps at
        sign-off in run r10, where the register port's counters moved to the
-       north-west corner with it
+       north-west corner with it, and 44.6 ps at sign-off in the release run
+       r12, on the first flop of a scan chain (``restore_second_q``)
    * - C1
      - A retirement in the cycle of ``flush_full`` moves the retire head only
        at edge 2, while the free list was read at the old retire head in cycle

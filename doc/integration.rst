@@ -69,14 +69,14 @@ Layers and power
      - Value
      - Source
    * - Power on the workload, TT
-     - 88.2 mW (macros 63.0 mW, clock 5.3 mW, leakage 1.8 mW)
-     - r10 sign-off
+     - 88.1 mW (macros 63.0 mW, clock 5.3 mW, leakage 1.8 mW)
+     - r12 sign-off
    * - Static IR drop, VSS
      - 0.99% (6.92 mV)
-     - r10 sign-off
+     - r12 sign-off
    * - Static IR drop, VDD
      - 0.95% (6.66 mV)
-     - r10 sign-off
+     - r12 sign-off
    * - Macro power assumed for the drop
      - 2 mW per 64x28 SRAM, 3.5 mW per 64x64 register file (29 mW in all)
      - specification
@@ -160,7 +160,7 @@ through at most the reset and valid gating. The inputs are timed with a
      - ``reg_clk``
      - 4 ns
 
-.. list-table:: Mean clock arrival at the registers (r10 sign-off)
+.. list-table:: Mean clock arrival at the registers (r12 sign-off)
    :header-rows: 1
 
    * - Clock
@@ -168,19 +168,19 @@ through at most the reset and valid gating. The inputs are timed with a
      - TT
      - FF
    * - ``clk``
-     - 379.5 ps
-     - 289.4 ps
-     - 238.8 ps
+     - 376.4 ps
+     - 287.4 ps
+     - 237.2 ps
    * - ``reg_clk``
-     - 60.8 ps
-     - 45.0 ps
-     - 36.0 ps
+     - 60.6 ps
+     - 44.9 ps
+     - 35.9 ps
 
 The chip's tree must deliver ``clk`` to the block's ``clk`` pin so that the
 neighbours' port registers are clocked near the block's mean arrival. The
 hand-off SDC writes these arrivals out as numbers, and the Liberty views
 contain the tree's insertion delay in their arcs. Port skew against the mean
-was at most 41.5 ps in r10 (limit 62.5 ps).
+was at most 44.6 ps in r12 (limit 62.5 ps).
 
 Register-port crossing
 ----------------------

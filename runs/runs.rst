@@ -113,7 +113,17 @@ Runs
      - not routed
      -
      - r11_scan_restitch.rst
+   * - r12
+     - GDS, hand-off views and whole sign-off from an empty build folder,
+       SIGNOFF PASS
+     - +7.9
+     - 0
+     - +3.9
+     - 0
+     - 0
+     - 10,389
+     - r12_release_run.rst
 
 Slack is at SS (hold at the worse of SS and FF from r05 on), with ideal clocks up to r04,
 5% derates and the specification's uncertainty. Cell area leaves out the macros (1,434 um2).
-The figures of r07 and r10 are the sign-off tool's, on extracted parasitics.
+The figures of r07, r10 and r12 are the sign-off tool's, on extracted parasitics.

@@ -8,52 +8,53 @@ to dispatch over a credit link. Branch snapshots are held in eleven SRAMs and
 the free list in two register files. The block is built for ASAP7 with the
 yield-approved cell list at 800 MHz (SS, 0.63 V, 100 C).
 
-The block is **signed off**: `make signoff RECORD=--record` on the final
-database of run r10 ended in SIGNOFF PASS, and the project checks passed.
-Setup, hold and the other slack checks pass in both modes at SS, TT and FF,
-with routing, clocks, slew, port skew, IR drop, DRC, LVS, equivalence,
-crossings and the gate-level testbench. The instance count stays over the
-planned figure (see Status). The floorplan, placement and clock-tree stages
-of that run were made outside make from the same scripts (runs/r10), so a
-run from an empty build folder has not been made on that commit.
+The block is **signed off**. Run r12 built it from an empty build folder
+with `make signoff RECORD=--record`, and ended in SIGNOFF PASS with the
+project checks passing. Two stages changed during the run, and make went on
+from each changed stage, so the build folder is the one that commit f35f040
+(release 1.0) builds from empty (runs/r12_release_run.rst). Setup, hold and the
+other slack checks pass in both modes at SS, TT and FF, with routing, clocks,
+slew, port skew, IR drop, DRC, LVS, equivalence, crossings and the
+gate-level testbench. The instance count stays over the planned figure (see
+Status).
 
-![Routed block](runs/img/final_r10.png)
+![Routed block](runs/img/final_r12.png)
 
-The picture is the final database of run r10, drawn by flow/route_image.py
+The picture is the final database of run r12, drawn by flow/route_image.py
 with the routing layers M2 to M7 and no cell outlines: snapshot SRAMs in two
 rows along the north edge, free-list register files against the east edge,
 all data pins on the south edge. runs/img/place_units_r10.png is its
-placement coloured by unit.
+placement coloured by unit (r12 placed exactly as r10).
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup slack, `func` and `shift`, SS, TT and FF | not negative | +2.5 ps (`func`, SS) | r10 sign-off |
-| Hold slack, `func` and `shift`, SS, TT and FF | not negative | +4.0 ps (FF) | r10 sign-off |
-| Port skew from the mean | 62.5 ps | 41.5 ps (SS) | r10 sign-off |
-| Clock slew at TT | at most 60 ps | 30.3 ps, none over | r10 sign-off |
-| Slew at SS | at most 320 ps | none over, worst 317.5 ps | r10 sign-off |
-| Routing | no fault | none | r10 sign-off |
-| Static IR drop | 2% per rail | 0.99% VSS, 0.95% VDD | r10 sign-off |
-| DRC, LVS | no fault | pass (LVS traces metal to pins, the kit has no LVS deck) | r10 sign-off |
-| Power on the workload, TT | reported | 88.2 mW (macros as their Liberty states, so an estimate) | r10 sign-off |
-| Throughput (`groups_per_kcycle`) | at least 1000 | 1000 | r10 sign-off, bench `workload` |
-| Latency, decode pins to dispatch pins | at most 5 cycles | 5 | r10 sign-off, bench `workload` |
-| Flush to first renamed group | at most 4 cycles | 4 (3 for a branch flush) | r10 sign-off, bench `workload` |
-| Coverage, lines and branches | at least 90% | 100% | r10 sign-off |
-| Instances | about 50,000 | 95,368 placed, 89,630 synthesized (open; corrected planned size in doc/spec.rst) | r10 |
-| Outline | fixed at RTL freeze | 205.2 x 102.6 um die, 203.04 x 101.52 um core | r10 sign-off |
-| Starting utilization | 53% | 52.8% at floorplan, 58.2% final | r10 |
-| SLVT share | at most 28% | 8.5% of logic instances | r10 |
-| Cell list | no banned cell | none in any netlist or in the final database with fill | r10 |
-| Scan chains | at most 400 flops | 24 chains, longest 256, shift simulation passes | r10 |
-| Flush refill read | not negative | +22.4 ps at SS on the final database | r10 |
+| Setup slack, `func` and `shift`, SS, TT and FF | not negative | +7.9 ps (`func`, SS) | r12 sign-off |
+| Hold slack, `func` and `shift`, SS, TT and FF | not negative | +3.9 ps (FF) | r12 sign-off |
+| Port skew from the mean | 62.5 ps | 44.6 ps (SS) | r12 sign-off |
+| Clock slew at TT | at most 60 ps | 32.9 ps, none over | r12 sign-off |
+| Slew at SS | at most 320 ps | none over, worst 290.5 ps | r12 sign-off |
+| Routing | no fault | none | r12 sign-off |
+| Static IR drop | 2% per rail | 0.99% VSS, 0.95% VDD | r12 sign-off |
+| DRC, LVS | no fault | pass (LVS traces metal to pins, the kit has no LVS deck) | r12 sign-off |
+| Power on the workload, TT | reported | 88.1 mW (macros as their Liberty states, so an estimate) | r12 sign-off |
+| Throughput (`groups_per_kcycle`) | at least 1000 | 1000 | r12 sign-off, bench `workload` |
+| Latency, decode pins to dispatch pins | at most 5 cycles | 5 | r12 sign-off, bench `workload` |
+| Flush to first renamed group | at most 4 cycles | 4 (3 for a branch flush) | r12 sign-off, bench `workload` |
+| Coverage, lines and branches | at least 90% | 100% | r12 sign-off |
+| Instances | about 50,000 | 93,811 placed, 89,630 synthesized (open; corrected planned size in doc/spec.rst) | r12 |
+| Outline | fixed at RTL freeze | 205.2 x 102.6 um die, 203.04 x 101.52 um core | r12 sign-off |
+| Starting utilization | 53% | 52.8% at floorplan, 57.7% final | r12 |
+| SLVT share | at most 28% | 8.6% of logic instances | r12 |
+| Cell list | no banned cell | none in any netlist or in the final database with fill | r12 |
+| Scan chains | at most 400 flops | 24 chains, longest 256, shift simulation passes | r12 |
+| Flush refill read | not negative | +16.2 ps at SS on the final database | r12 |
 
-The figures of r10 come from the flow scripts of commit 5936723, and the
-sign-off ran on commit 5936723 with the records of the commit that adds
-them. runs/signoff.csv, written by `signoff run --record`, holds the
-sign-off figures of r10. Every run is listed in runs/runs.rst.
+Every figure comes from run r12 on commit f35f040. runs/signoff.csv,
+written by `signoff run --record` in that run, holds its sign-off figures,
+and runs/r12_release_run.rst says how the run went. Every run is listed in
+runs/runs.rst.
 
 ## Status
 
@@ -61,19 +62,50 @@ sign-off figures of r10. Every run is listed in runs/runs.rst.
   below), reference model and testbench (12 runs pass on RTL, on the
   synthesized and on the final netlist; coverage 100% of lines and branches;
   mutants within their bars), cell list and checker, constraints for `func`
-  and `shift`, the flow to GDS with an ECO stage, and sign-off (r10). The
-  three misses of r07 are closed at their causes: the snapshot rows stand
-  apart (routing), the register port's flops sit under its pins (clock
-  slew), and repair keeps a 20% slew margin up to global routing, with the
-  ECO resizing the drivers of nets near the limit (slew).
+  and `shift`, the flow to GDS with an ECO stage and a threshold-voltage
+  swap after it, the hand-off views, and sign-off (r12). The scan chains are
+  stitched again by clock leaf on the tree, which cut the tree's hold
+  buffers from 5,244 to 3,727.
 - Open: the instance count is well over the planned 50,000 at every legal
-  `NUM_PREGS`; the specification states the corrected planned size with a
+  `NUM_PREGS`. The specification states the corrected planned size with a
   count by unit, and the row stays in signoff/pending.
-- Not yet in the flow: the scan chain re-stitch on the clock tree (r11),
-  which cut the tree's hold buffers from 5,244 to 3,727 in a trial.
-- Thin margins: setup +2.5 ps on the register port's crossing into the
-  holding register, slew 317.5 ps against 320 ps (runs/r10).
+- Known weakness: the register port's crossing path into the holding
+  register moves by about 15 ps with each full reroute. The ECO cannot keep
+  a setup margin for it, because repair_timing stops with RSZ-0074 when
+  asked to, so the threshold-voltage swap after the ECO covers it
+  (runs/r12).
 - The block has one level, so there is no flat timing across a hierarchy.
+
+## Release 1.0
+
+Release 1.0 is commit f35f040. Run r12 built it on 2026-12-24 from an empty
+build folder, and `signoff run signoff/renamer.toml --release` on its final
+database ended in SIGNOFF PASS with 29 checks passed
+(runs/excerpts/r12_release.txt). The only listed miss is the instance count
+(signoff/pending).
+
+The views are built from a clean checkout with the installed tools, and none
+of them is kept in the repository:
+
+    make signoff RECORD=--record    # flow to GDS, views, sign-off, project checks (about 3.5 h on 8 threads)
+    make handoff                    # the views alone, once build/renamer/6_final.odb exists
+
+| View | File in build/handoff/ |
+|---|---|
+| Layout with fill | renamer.gds |
+| Abstract | renamer.lef |
+| Port timing at SS and FF | renamer_ss.lib, renamer_ff.lib |
+| Netlists, with and without fill, tap and decap cells | renamer.v, renamer_logic.v |
+| Parasitics | renamer_ss.spef, renamer_ff.spef |
+| Constraints by mode and corner | renamer_func_ss.sdc, renamer_func_ff.sdc, renamer_shift_ss.sdc, renamer_shift_ff.sdc (renamer_func.sdc and renamer_shift.sdc are the SS ones) |
+| Technology set-up for OpenROAD | renamer_tech.tcl (set `asap7_platform` first) |
+| Pin order | renamer.pins, written by pins/make_pin_order.py |
+
+`make handoff` ends with scripts/check_handoff.tcl, which holds the LEF and
+both Liberty views to the netlist's ports, the die and the pin order.
+`make check-handoff-faults` shows it failing on four damaged copies.
+doc/integration.rst describes the views, the edges, port timing, resets,
+scan and every figure that is an estimate.
 
 ## RTL freeze
 
@@ -111,8 +143,10 @@ failed steps.
 | `make place` | cell list, synthesis, floorplan, grid, scan and placement |
 | `make early` | early sign-off on the placed database |
 | `make check-cells`, `make check-slvt`, `make check-floorplan` | project checks of the cell list, SLVT share and floorplan |
-| `make cts`, `make route`, `make eco`, `make final`, `make gds` | the stages after placement |
-| `make signoff` | the flow to GDS, the whole sign-off, then the project checks on the final database (scripts/project_checks.sh); `RECORD=--record` writes runs/signoff.csv |
+| `make cts`, `make route`, `make eco`, `make final`, `make gds` | the stages after placement (`make eco` includes the threshold-voltage swap) |
+| `make handoff` | the hand-off views in build/handoff/ and their check |
+| `make check-handoff`, `make check-handoff-faults` | the hand-off check alone, and on damaged copies of the views (`HANDOFF_DIR` names another folder) |
+| `make signoff` | the flow to GDS, the hand-off views, the whole sign-off, then the project checks on the final database (scripts/project_checks.sh); `RECORD=--record` writes runs/signoff.csv |
 
 `build/` holds every result and is not kept in the repository. Stages are
 redone when the content of their inputs changes.
