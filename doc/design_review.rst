@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements by reading and recomputing
 concrete cases. Each fault found is listed with the fix taken into the plan
 and the test or run that covers it. Rows R1 to R11 come from the review of the
-first plan. Rows C1 to C6 come from a second reading of the plan. Later faults
+first plan. Rows C1 to C6 come from a second reading of the plan. Rows G1 to
+G3 come from the review of the clock-gating plan of release 1.1. Later faults
 found by our own work get rows after these.
 
 .. list-table::
@@ -154,3 +155,32 @@ found by our own work get rows after these.
        idle acknowledge before a new request.
      - bench run ``reset_core`` (reset in every phase of a transfer);
        register-port unit test
+   * - G1
+     - Chains are stitched by location, and the scan pins sit beside the
+       gated register-port counters. A chain can then start or end on a flop
+       behind a clock gate, which is a port register in capture and breaks
+       the single tree of review finding R11.
+     - minor
+     - The re-stitch after the tree puts an ungated flop at each end of a
+       chain that holds one, and prints any chain that does not.
+     - sign-off port skew on the scan ports in ``func`` (run r13)
+   * - G2
+     - A gate's enable must meet setup at the gate's clock pin, one cell delay
+       before the flops or macro it drives. The register files' read enable in
+       a restart is decoded from the restored head, which is the refill path
+       of review finding R5, so its gate would miss setup there.
+     - minor
+     - The plan states the earlier setup. The read gates open on every
+       restart from registers only, and the macro's read enable still
+       selects the rows.
+     - sign-off setup at SS, clock-gating checks included (run r13); bench
+       runs ``flush_storm`` and ``full_flush``
+   * - G3
+     - The block's power figure of 88.1 mW holds 34.0 mW of the macros' own
+       Liberty power and, added to it, 29.0 mW of the specification's
+       per-macro figures for the drop, so the macros appear twice.
+     - minor
+     - No change to the figure, which is the sign-off's and follows the
+       specification. The README and the integration notes give the split,
+       and the drop analysis uses only the specification's figures.
+     - sign-off power (runs r12 and r13)

@@ -233,11 +233,87 @@ from that output, because no ASAP7 scan flop has an asynchronous reset.
 synchronizer's output, so no transfer completes in the first cycle of a reset
 (review finding R9).
 
-Interior pipeline banks may be clock-gated with the kit's ICG cell through
-``ren_clock_gate``. Its test enable is ``scan_en`` and its enable is forced on
-during reset. Port banks (S1, S5, writeback, retire and flush registers) use
-plain enables on the ungated tree, so that every port register hangs on one
-balanced tree (review finding R11).
+Clock gating
+~~~~~~~~~~~~
+
+Release 1.0 drew 88.1 mW on the workload at TT (run r12). Of the 59.1 mW that
+the power check computes from cells, 34.0 mW is in the thirteen macros, and
+almost all of that is their clock pins: each macro's Liberty charges 1.345 pJ
+for every clock edge, with no condition on its enable, so an idle 64x28 macro
+draws 2.15 mW and a 64x64 register file twice that. The workload accesses the
+snapshot macros in 14% of cycles and each register file port in about 32%
+(run r13). The registers draw 6.5 mW and the clock tree 5.3 mW, which is
+spent in equal parts on ungated banks and on banks whose gate opens in three
+cycles of four. Release 1.1 therefore gates the macros' clocks and moves the
+register gates down to the entry, as the table shows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank or macro
+     - Gates
+     - Enable (registered source, cycle)
+   * - Snapshot macros
+     - one a macro, 11
+     - ``flush_q`` or the S3 snapshot write, in the access cycle
+   * - Free-list register files
+     - one a port, 4
+     - the macro's read or write enable, in the access cycle
+   * - Map entries
+     - one an entry, 34
+     - entry written by the S2 group (from ``s2`` registers), or restore
+   * - Retirement-map entries
+     - one an entry, 34
+     - entry named by a registered retirement lane (``ret_*_q``)
+   * - Busy bits
+     - one for 8 tags, 40
+     - a registered set or writeback tag in the group (``s3``, ``wb_*_q``)
+   * - Register-port counters
+     - low byte and upper 24 bits, 12
+     - the count input, and the carry out of the low byte
+   * - S2 snapshot slots and S3 snapshot value
+     - one a bank, 2
+     - a group with a snapshot enters S2, or leaves it (``s2`` registers)
+   * - S2, S3, S4 and the snapshot heads
+     - as in 1.0, 67
+     - unchanged
+
+Every gate is a ``ren_clock_gate``, the kit's ICG in LVT. Its test enable is
+``scan_en``, so every gated flop and macro is clocked in shift, and its enable
+is forced on during reset, except at the macros, which are not reset and take
+no access in reset. The ICG's latch holds the enable through the high phase,
+so an enable computed in cycle n clocks the edge that ends cycle n. Unlike a
+plain enable, it must arrive one gate delay earlier, at the gate's own clock
+pin, and the sign-off times that check on every gate. Each enable is a
+function of registers only (the table's sources), so a flush or stall in the
+same cycle reaches it through the same logic as the data. The register
+files' read gates open on every restart after a flush, whatever the restored
+head, so that their enables stay off the flush refill path (review finding
+R5), and the macro's own read enable still selects the rows it reads. The data of a gated bank is
+unchanged: a flop clocked on an edge takes the same value as it did before,
+and a flop not clocked keeps the value that the ungated bank would have
+written back to itself.
+
+The macros' clock pins leave the tree before it is built, as in 1.0. Each
+macro's gate takes the place of the buffer that 1.0 put beside the macro's
+clock pin, and is fed from the net above the nearest register leaf. The other
+gates are placed by the placer beside their flops, which they drive without
+a buffer, and the tree builder balances the gates against the ungated
+registers. Port banks (S1, S5, writeback, retire and flush registers) stay on
+the ungated tree, so that every port register hangs on one balanced tree
+(review finding R11). Each scan chain starts and ends on an ungated flop,
+because the chain ends are port registers in capture.
+
+We did not gate the S1 entries, although they change in 99% of cycles, since
+an empty entry loads the decode pins every cycle so that the late
+``dec_valid`` drives only the valid bits. The free list's prefetch slots,
+staging row and window change in 30% to 75% of cycles and stay on plain
+enables.
+
+No data gating is added. In the workload a group is present in 76% of cycles
+and 99% of its lanes are valid, so holding the read selects or the comparator
+matrix still for an invalid lane would save little. The S2 gate already holds
+S2 and the logic after it still in the cycles without a group.
 
 Test
 ----
