@@ -9,41 +9,59 @@ source flow/design.tcl
 # 51 ohm/um would make the tree builder buffer far more than it needs.
 set_wire_rc -clock -layer M5
 
-# MACRO CLOCK PINS
-# The tree builder would put the thirteen macros on a tree of their own,
-# clocked well ahead of the registers. Their clock pins leave clk for the
-# build and are hung on the register tree afterwards.
-set macro_clock_pins {}
+# MACRO CLOCK GATES
+# Every macro clock pin is driven by a clock gate of its own. The tree
+# builder would put those gates on a tree of their own, clocked well ahead of
+# the registers, so their clock inputs leave clk for the build and are hung
+# on the register tree afterwards.
+set macro_gates {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
     }
     foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getName] in {clk rclk wclk}} {
-            if {[[$iterm getNet] getName] ne "clk"} {
-                error "cts: [$inst getName] is clocked from [[$iterm getNet] getName], not from clk"
-            }
-            lappend macro_clock_pins $iterm
-            $iterm disconnect
+        if {[[$iterm getMTerm] getName] ni {clk rclk wclk}} {
+            continue
         }
+        set gate ""
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load isOutputSignal]} {
+                set gate [$load getInst]
+            }
+        }
+        if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+            error "cts: [$inst getName] [[$iterm getMTerm] getName] is not driven by a clock gate"
+        }
+        set gate_clock [$gate findITerm CLK]
+        if {[[$gate_clock getNet] getName] ne "clk"} {
+            error "cts: [$gate getName] is clocked from [[$gate_clock getNet] getName], not from clk"
+        }
+        lappend macro_gates [list $gate $iterm]
+        $gate_clock disconnect
     }
 }
-puts "cts: [llength $macro_clock_pins] macro clock pins taken off clk"
+puts "cts: [llength $macro_gates] macro clock gates taken off clk"
 
 # CLOCK TREE
-# BUFx12 in LVT throughout, as the specification asks for LVT clock cells.
-# The builder puts the 69 clock gates on a tree of their own and balances it
-# against the register tree with delay buffers, which keeps the gated banks
-# within about 65 ps of the ungated port banks.
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L \
+# LVT buffers, as the specification asks for LVT clock cells. The builder
+# puts the 189 register clock gates on a tree of their own and balances it
+# against the register tree with delay buffers. With BUFx12 alone it took
+# 8,253 hold buffers after it and 5.03 mW on the workload. With the smaller
+# buffers as well it took 6,865 and 4.94 mW, and the port registers stayed
+# within 30 ps of the mean arrival (run r13). Its dummy loads, which only
+# even out the leaves' load, drew another 0.29 mW and are left out.
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
+    -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+    -dont_use_dummy_load \
     -sink_clustering_enable -repair_clock_nets
 
-# MACROS ON THE REGISTER TREE
-# Each macro gets a buffer of its own beside its clock pin, fed from the net
-# that feeds the nearest leaf buffer, so that it sits at the depth of the
-# register leaves. Hung straight on a leaf, seven snapshot macros shared one
-# net and were clocked 176 ps after its buffer, which broke hold at their
-# data pins by 139 ps.
+# MACRO GATES ON THE REGISTER TREE
+# Each macro gate gets a buffer of its own beside it, fed from the net that
+# feeds the nearest leaf buffer, so that it sits at the depth of the register
+# leaves. Hung straight on a leaf, seven snapshot macros shared one net and
+# were clocked 176 ps after its buffer, which broke hold at their data pins
+# by 139 ps. Hung on that net without the buffer, a gate 60 um away saw a
+# clock slew of 158 ps.
 set dbu [$block getDbUnitsPerMicron]
 set leaves {}
 set pending [list [[$block findBTerm clk] getNet]]
@@ -76,42 +94,51 @@ while {[llength $pending]} {
 }
 
 set macro_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-set macro_nets {}
-foreach iterm $macro_clock_pins {
+foreach entry $macro_gates {
+    lassign $entry gate iterm
     set inst [$iterm getInst]
-    if {![dict exists $macro_nets [$inst getName]]} {
-        set box [$iterm getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        set parent ""
-        set best_distance inf
-        foreach leaf $leaves {
-            lassign $leaf net leaf_x leaf_y
-            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-            if {$distance < $best_distance} {
-                set parent $net
-                set best_distance $distance
-            }
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set parent ""
+    set best_distance inf
+    foreach leaf $leaves {
+        lassign $leaf net leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$distance < $best_distance} {
+            set parent $net
+            set best_distance $distance
         }
-
-        # The buffer goes 2 um outside the macro on its pin side, and
-        # detailed placement moves it into the nearest row.
-        set macro_box [$inst getBBox]
-        set side [expr {$x < ([$macro_box xMin] + [$macro_box xMax]) / 2 ? -1 : 1}]
-        set edge [expr {$side < 0 ? [$macro_box xMin] - 2 * $dbu - [$macro_buffer getWidth] : [$macro_box xMax] + 2 * $dbu}]
-        set name [string map {\\ {} [ _ ] _ . _} [$inst getName]]
-        set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$name]
-        set net [odb::dbNet_create $block clknet_macro_$name]
-        $net setSigType CLOCK
-        [$buffer findITerm A] connect $parent
-        [$buffer findITerm Y] connect $net
-        $buffer setLocation $edge [expr {$y - [$macro_buffer getHeight] / 2}]
-        $buffer setPlacementStatus PLACED
-        dict set macro_nets [$inst getName] $net
-        puts [format "cts: %s on %s through its own buffer, %.1f um from the leaf" [$inst getName] [$parent getName] \
-            [expr {$best_distance / double($dbu)}]]
     }
-    $iterm connect [dict get $macro_nets [$inst getName]]
+
+    # The gate goes 2 um outside the macro on its pin side and the buffer
+    # beyond it. Detailed placement moves both into the nearest row.
+    set macro_box [$inst getBBox]
+    set side [expr {$x < ([$macro_box xMin] + [$macro_box xMax]) / 2 ? -1 : 1}]
+    set gate_width [[$gate getMaster] getWidth]
+    set buffer_width [$macro_buffer getWidth]
+    if {$side < 0} {
+        set gate_x [expr {[$macro_box xMin] - 2 * $dbu - $gate_width}]
+        set buffer_x [expr {$gate_x - $buffer_width}]
+    } else {
+        set gate_x [expr {[$macro_box xMax] + 2 * $dbu}]
+        set buffer_x [expr {$gate_x + $gate_width}]
+    }
+    set row_y [expr {$y - [[$gate getMaster] getHeight] / 2}]
+    set name [string map {\\ {} [ _ ] _ . _} [$gate getName]]
+    set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$name]
+    set net [odb::dbNet_create $block clknet_macro_$name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    [$gate findITerm CLK] connect $net
+    $buffer setLocation $buffer_x $row_y
+    $buffer setPlacementStatus PLACED
+    $gate setLocation $gate_x $row_y
+    $gate setPlacementStatus PLACED
+    [$iterm getNet] setSigType CLOCK
+    puts [format "cts: %s %s on %s through %s, %.1f um from the leaf" [$inst getName] [[$iterm getMTerm] getName] \
+        [$parent getName] [$gate getName] [expr {$best_distance / double($dbu)}]]
 }
 global_connect
 detailed_placement

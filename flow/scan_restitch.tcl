@@ -186,6 +186,65 @@ proc first_stage {inst} {
     return [string match *.meta* [$inst getName]]
 }
 
+# Chain ends are port registers in capture, so they must hang on the
+# ungated tree with the other port banks.
+proc gated {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        set driver [net_driver $net]
+        if {$driver eq ""} {
+            return 0
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} {
+            return 1
+        }
+        if {![string match BUF* $master] && ![string match *INV* $master]} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 0
+}
+
+proc move_end {order end ungated} {
+    set position [expr {$end eq "first" ? 0 : [llength $order] - 1}]
+    set step [expr {$end eq "first" ? 1 : -1}]
+    for {set index $position} {$index >= 0 && $index < [llength $order]} {incr index $step} {
+        set inst [lindex $order $index 0]
+        if {![first_stage $inst] && (!$ungated || ![gated $inst])} {
+            break
+        }
+    }
+    if {$index < 0 || $index >= [llength $order]} {
+        return ""
+    }
+    if {$index != $position} {
+        set moved [lindex $order $index]
+        set order [lreplace $order $index $index]
+        if {$end eq "first"} {
+            set order [linsert $order 0 $moved]
+        } else {
+            lappend order $moved
+        }
+    }
+    return $order
+}
+
+# A chain whose flops are all gated keeps a gated end.
+proc place_end {order end} {
+    set moved [move_end $order $end 1]
+    if {$moved ne ""} {
+        return $moved
+    }
+    puts "scan: a chain of [llength $order] flops holds no ungated flop for its $end end"
+    set moved [move_end $order $end 0]
+    if {$moved eq ""} {
+        error "scan: a chain holds only synchronizer first stages"
+    }
+    return $moved
+}
+
 proc order_chains {flops chains start_x start_y} {
     set groups {}
     foreach flop $flops {
@@ -228,15 +287,8 @@ proc order_chains {flops chains start_x start_y} {
             lassign [lindex $path end] - x y
         }
 
-        set last [expr {[llength $order] - 1}]
-        for {set position $last} {$position >= 0 && [first_stage [lindex $order $position 0]]} {incr position -1} {}
-        if {$position < 0} {
-            error "scan: chain $chain holds only synchronizer first stages"
-        }
-        if {$position != $last} {
-            set moved [lindex $order $position]
-            set order [linsert [lreplace $order $position $position] end $moved]
-        }
+        set order [place_end $order first]
+        set order [place_end $order last]
         lappend result $order
     }
     return $result

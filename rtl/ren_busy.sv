@@ -4,6 +4,7 @@ module ren_busy #(
 ) (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic [7:0]   set_valid,
   input  logic [71:0]  set_tag,
   input  logic [7:0]   clear_valid,
@@ -51,12 +52,42 @@ module ren_busy #(
   assign busy_cleared = busy_q & ~clear_hit;
   assign busy_next = set_hit | busy_cleared;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      busy_q <= '0;
-    end else begin
-      busy_q <= busy_next;
+  // BUSY REGISTERS
+  // A gate serves eight tags. Its enable needs only the two upper predecode
+  // groups of each port, so it is no deeper than the bits' own update.
+  for (genvar group = 0; group < (NUM_PREGS + 7) / 8; group++) begin : g_group
+    localparam int FIRST = 8 * group;
+    localparam int LAST = FIRST + 7 < NUM_PREGS ? FIRST + 7 : NUM_PREGS - 1;
+
+    logic                group_hit;
+    logic                group_clk;
+    logic [LAST:FIRST]   bits_q;
+
+    always_comb begin
+      group_hit = 1'b0;
+      for (int port = 0; port < 8; port++) begin
+        group_hit = group_hit
+          | (set_decode[port][8 + group % 8] & set_decode[port][16 + group / 8])
+          | (clear_decode[port][8 + group % 8] & clear_decode[port][16 + group / 8]);
+      end
     end
+
+    ren_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (rst | group_hit),
+      .test_enable (scan_en),
+      .gated_clk   (group_clk)
+    );
+
+    always_ff @(posedge group_clk) begin
+      if (rst) begin
+        bits_q <= '0;
+      end else begin
+        bits_q <= busy_next[LAST:FIRST];
+      end
+    end
+
+    assign busy_q[LAST:FIRST] = bits_q;
   end
 
   // S3 READS

@@ -45,6 +45,7 @@ module ren_free_list #(
 
   // MACRO PORTS
   logic [1:0]       read_enable;
+  logic [1:0]       read_gate;
   logic [1:0][5:0]  read_address;
   logic [1:0][63:0] read_data;
   logic [1:0]       write_enable;
@@ -54,7 +55,9 @@ module ren_free_list #(
   for (genvar m = 0; m < 2; m++) begin : g_macro
     ren_rf_64x64 u_rf (
       .clk          (clk),
+      .scan_en      (scan_en),
       .read         (read_enable[m]),
+      .read_clock   (read_gate[m]),
       .read_address (read_address[m]),
       .read_data    (read_data[m]),
       .write        (write_enable[m]),
@@ -245,6 +248,14 @@ module ren_free_list #(
           read_address[slot_row[i][0]] = slot_row[i][6:1];
         end
       end
+    end
+  end
+
+  // A restart opens both read gates whatever the restored head, which keeps
+  // the gates' enables off the flush refill path.
+  always_comb begin
+    for (int m = 0; m < 2; m++) begin
+      read_gate[m] = restart ? !rst : read_enable[m];
     end
   end
 

@@ -25,7 +25,6 @@ module ren_map (
 
   logic [8:0] entry_q [34];
   logic [8:0] entry_next [34];
-  logic       map_clk;
 
   // SOURCE READS
   always_comb begin
@@ -66,35 +65,35 @@ module ren_map (
         written = written | ({9{entry_slot[8*entry + writer]}} & slot_tag[9*writer +: 9]);
         snapshot_written = snapshot_written | ({9{snapshot_entry_slot[8*entry + writer]}} & slot_tag[9*writer +: 9]);
       end
-      if (restore) begin
-        entry_next[entry] = restore_map[9*entry +: 9];
-      end else if (|entry_slot[8*entry +: 8]) begin
-        entry_next[entry] = written;
-      end else begin
-        entry_next[entry] = entry_q[entry];
-      end
+      entry_next[entry] = restore ? restore_map[9*entry +: 9] : written;
       snapshot_map[9*entry +: 9] = (|snapshot_entry_slot[8*entry +: 8]) ? snapshot_written : entry_q[entry];
       map[9*entry +: 9] = entry_q[entry];
     end
   end
 
   // MAP REGISTERS
-  // The gate opens only for a renamed group or a restore, so entry_next needs no update term.
-  ren_clock_gate u_map_gate (
-    .clk         (clk),
-    .enable      (update | restore | rst),
-    .test_enable (scan_en),
-    .gated_clk   (map_clk)
-  );
+  // Each entry's gate opens only when the renamed group writes it or a
+  // restore loads the whole map, so entry_next needs no hold term.
+  for (genvar entry = 0; entry < 34; entry++) begin : g_entry
+    logic       entry_clk;
+    logic [8:0] value_q;
 
-  always_ff @(posedge map_clk) begin
-    for (int entry = 0; entry < 34; entry++) begin
+    ren_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (rst | restore | (update & (|entry_slot[8*entry +: 8]))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
       if (rst) begin
-        entry_q[entry] <= 9'(entry);
+        value_q <= 9'(entry);
       end else begin
-        entry_q[entry] <= entry_next[entry];
+        value_q <= entry_next[entry];
       end
     end
+
+    assign entry_q[entry] = value_q;
   end
 
 endmodule

@@ -6,6 +6,7 @@ module ren_reg_port #(
   input  logic         reg_rst,
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic         reg_req,
   input  logic [7:0]   reg_addr,
   output logic         reg_ack,
@@ -125,29 +126,58 @@ module ren_reg_port #(
   end
 
   // COUNTERS
-  logic [31:0] groups;
-  logic [31:0] uops;
-  logic [31:0] tag_stalls;
-  logic [31:0] snapshot_stalls;
-  logic [31:0] credit_stalls;
-  logic [31:0] flush_stalls;
+  // A counter's low byte is clocked only when it counts, and its upper bits
+  // only on a carry out of the low byte.
+  logic [5:0][31:0] count_q;
+  logic [5:0][3:0]  count_step;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      groups <= '0;
-      uops <= '0;
-      tag_stalls <= '0;
-      snapshot_stalls <= '0;
-      credit_stalls <= '0;
-      flush_stalls <= '0;
-    end else begin
-      groups <= groups + {31'd0, count_group};
-      uops <= uops + {28'd0, count_uops};
-      tag_stalls <= tag_stalls + {31'd0, stall_tag};
-      snapshot_stalls <= snapshot_stalls + {31'd0, stall_snapshot};
-      credit_stalls <= credit_stalls + {31'd0, stall_credit};
-      flush_stalls <= flush_stalls + {31'd0, stall_flush};
+  assign count_step[0] = {3'd0, count_group};
+  assign count_step[1] = count_uops;
+  assign count_step[2] = {3'd0, stall_tag};
+  assign count_step[3] = {3'd0, stall_snapshot};
+  assign count_step[4] = {3'd0, stall_credit};
+  assign count_step[5] = {3'd0, stall_flush};
+
+  for (genvar counter = 0; counter < 6; counter++) begin : g_counter
+    logic [8:0]  low_sum;
+    logic        low_clk;
+    logic        high_clk;
+    logic [7:0]  low_q;
+    logic [23:0] high_q;
+
+    assign low_sum = {1'b0, low_q} + {5'd0, count_step[counter]};
+
+    ren_clock_gate u_low_gate (
+      .clk         (clk),
+      .enable      (rst | (|count_step[counter])),
+      .test_enable (scan_en),
+      .gated_clk   (low_clk)
+    );
+
+    ren_clock_gate u_high_gate (
+      .clk         (clk),
+      .enable      (rst | low_sum[8]),
+      .test_enable (scan_en),
+      .gated_clk   (high_clk)
+    );
+
+    always_ff @(posedge low_clk) begin
+      if (rst) begin
+        low_q <= '0;
+      end else begin
+        low_q <= low_sum[7:0];
+      end
     end
+
+    always_ff @(posedge high_clk) begin
+      if (rst) begin
+        high_q <= '0;
+      end else begin
+        high_q <= high_q + 24'd1;
+      end
+    end
+
+    assign count_q[counter] = {high_q, low_q};
   end
 
   // READ SELECT
@@ -162,12 +192,12 @@ module ren_reg_port #(
       end
     end
     case (cross_address)
-      8'h80: word = groups;
-      8'h81: word = uops;
-      8'h82: word = tag_stalls;
-      8'h83: word = snapshot_stalls;
-      8'h84: word = credit_stalls;
-      8'h85: word = flush_stalls;
+      8'h80: word = count_q[0];
+      8'h81: word = count_q[1];
+      8'h82: word = count_q[2];
+      8'h83: word = count_q[3];
+      8'h84: word = count_q[4];
+      8'h85: word = count_q[5];
       8'h86: word = {22'd0, free_tags};
       8'h87: word = {25'd0, free_snapshots};
       8'h88: word = 32'(NUM_PREGS);

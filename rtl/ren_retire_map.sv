@@ -15,7 +15,6 @@ module ren_retire_map (
   logic [8:0]  entry_q [34];
   logic [8:0]  entry_next [34];
   logic [33:0] lane_write [8];
-  logic        map_clk;
 
   // LANE DECODE
   always_comb begin
@@ -30,7 +29,7 @@ module ren_retire_map (
   // A later lane overrides an earlier one on the same entry.
   always_comb begin
     for (int entry = 0; entry < 34; entry++) begin
-      entry_next[entry] = entry_q[entry];
+      entry_next[entry] = '0;
       for (int lane = 0; lane < 8; lane++) begin
         if (lane_write[lane][entry]) begin
           entry_next[entry] = tag[9*lane +: 9];
@@ -41,21 +40,34 @@ module ren_retire_map (
   end
 
   // MAP REGISTERS
-  ren_clock_gate u_map_gate (
-    .clk         (clk),
-    .enable      ((|valid) | rst),
-    .test_enable (scan_en),
-    .gated_clk   (map_clk)
-  );
+  for (genvar entry = 0; entry < 34; entry++) begin : g_entry
+    logic       entry_write;
+    logic       entry_clk;
+    logic [8:0] value_q;
 
-  always_ff @(posedge map_clk) begin
-    for (int entry = 0; entry < 34; entry++) begin
-      if (rst) begin
-        entry_q[entry] <= 9'(entry);
-      end else begin
-        entry_q[entry] <= entry_next[entry];
+    always_comb begin
+      entry_write = 1'b0;
+      for (int lane = 0; lane < 8; lane++) begin
+        entry_write = entry_write | lane_write[lane][entry];
       end
     end
+
+    ren_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (rst | entry_write),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (rst) begin
+        value_q <= 9'(entry);
+      end else begin
+        value_q <= entry_next[entry];
+      end
+    end
+
+    assign entry_q[entry] = value_q;
   end
 
 endmodule

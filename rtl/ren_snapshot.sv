@@ -92,6 +92,7 @@ module ren_snapshot (
   for (genvar m = 0; m < 11; m++) begin : g_macro
     ren_sram_64x28 u_sram (
       .clk       (clk),
+      .scan_en   (scan_en),
       .enable    (!rst && (flush || store)),
       .write     (!flush),
       .address   (flush ? flush_id : write_id),

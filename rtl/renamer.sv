@@ -346,11 +346,25 @@ module renamer #(
     s2_cf_slot_q <= dep_cf_slot;
     s2_oszap_slot_q <= dep_oszap_slot;
     s2_entry_slot_q <= dep_entry_slot;
-    s2_snapshot_entry_slot_q <= dep_snapshot_entry_slot;
     s2_tag_index_q <= dep_tag_index;
     s2_tag_count_q <= dep_tag_count;
     s2_snapshot_tag_count_q <= dep_snapshot_tag_count;
     s2_snapshot_any_q <= dep_snapshot_any;
+  end
+
+  // Only a group that takes a snapshot uses its snapshot slots, so they have
+  // a gate of their own.
+  logic s2_snapshot_clk;
+
+  ren_clock_gate u_s2_snapshot_gate (
+    .clk         (clk),
+    .enable      ((s1_pop & dep_snapshot_any) | rst),
+    .test_enable (scan_en),
+    .gated_clk   (s2_snapshot_clk)
+  );
+
+  always_ff @(posedge s2_snapshot_clk) begin
+    s2_snapshot_entry_slot_q <= dep_snapshot_entry_slot;
   end
 
   // MAP STAGE
@@ -486,6 +500,18 @@ module renamer #(
     s3_oszap_tag_q <= s3_oszap_tag;
     s3_snapshot_q <= s2_snapshot_any_q;
     s3_snap_id_q <= snapshot_alloc_id & {6{s2_snapshot_any_q}};
+  end
+
+  logic s3_snapshot_clk;
+
+  ren_clock_gate u_s3_snapshot_gate (
+    .clk         (clk),
+    .enable      (snapshot_alloc | rst),
+    .test_enable (scan_en),
+    .gated_clk   (s3_snapshot_clk)
+  );
+
+  always_ff @(posedge s3_snapshot_clk) begin
     s3_snapshot_map_q <= snapshot_map;
     s3_snapshot_head_q <= snapshot_head;
   end
@@ -544,6 +570,7 @@ module renamer #(
   ) u_busy (
     .clk          (clk),
     .rst          (rst),
+    .scan_en      (scan_en),
     .set_valid    (s3_tag_writer_q & {8{s3_advance}}),
     .set_tag      (s3_dst_tag_q),
     .clear_valid  (wb_valid_q),
@@ -721,6 +748,7 @@ module renamer #(
     .reg_rst        (reg_rst),
     .clk            (clk),
     .rst            (rst),
+    .scan_en        (scan_en),
     .reg_req        (reg_req),
     .reg_addr       (reg_addr),
     .reg_ack        (reg_ack),

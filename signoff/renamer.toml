@@ -47,6 +47,18 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
+# POWER GOALS OF RELEASE 1.1
+# 15% below release 1.0's 88.1 mW on the workload, and 10% below its 25.1 mW
+# of clock, register and logic power (run r12).
+[[goal]]
+figure = "power_mw"
+max = 75.0
+
+[[goal]]
+figure = "logic_power_mw"
+value = "clock_power_mw + sequential_power_mw + combinational_power_mw"
+max = 22.6
+
 [[macro]]
 name = "fakeram7_64x28"
 model = ["tb/models/fakeram7_64x28.sv"]
