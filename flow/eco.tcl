@@ -61,10 +61,11 @@ dict for {name net} $slow_drivers {
 }
 puts "eco: [dict size $slow_drivers] drivers resized for slew"
 
-# Setup is repaired to zero. With 5 ps of setup margin the repair reached
-# resizing on 281 endpoints and stopped with RSZ-0074 on a net whose global
-# route no longer reached its pins (run r12).
-repair_timing -setup_margin 0 -hold_margin 5 -verbose
+# Buffer insertion and removal are left out of the repair. The global routes
+# that the incremental router rebuilds from the detailed router's guides have
+# no vias, so most loads look unconnected, and a buffer tree built on them
+# stopped the repair with RSZ-0074 at a 5 ps setup margin (run r12).
+repair_timing -setup_margin 5 -hold_margin 5 -sequence "vt_swap,sizeup,swap,clone,split" -verbose
 
 # PLACEMENT OF NEW AND RESIZED CELLS
 # Cells that the repair left alone are locked, so that legalization moves

@@ -336,13 +336,21 @@ module renamer #(
     .gated_clk   (s2_clk)
   );
 
+  // An invalid source keeps its last name and takes no earlier slot, so the
+  // map read and the busy read behind it stay still.
   always_ff @(posedge s2_clk) begin
     s2_uop_valid_q <= s1_head_q.uop_valid;
     s2_src_valid_q <= dep_src_valid;
-    s2_src_arch_q <= s1_head_q.src_arch;
+    for (int source = 0; source < 24; source++) begin
+      if (dep_src_valid[source]) begin
+        s2_src_arch_q[5*source +: 5] <= s1_head_q.src_arch[5*source +: 5];
+      end
+    end
     s2_cf_read_q <= dep_cf_read;
     s2_oszap_read_q <= dep_oszap_read;
-    s2_src_slot_q <= dep_src_slot;
+    for (int source = 0; source < 24; source++) begin
+      s2_src_slot_q[8*source +: 8] <= dep_src_slot[8*source +: 8] & {8{dep_src_valid[source]}};
+    end
     s2_cf_slot_q <= dep_cf_slot;
     s2_oszap_slot_q <= dep_oszap_slot;
     s2_entry_slot_q <= dep_entry_slot;

@@ -30,6 +30,7 @@ module reg_port_tb;
     .reg_rst       (reg_rst),
     .clk           (clk),
     .rst           (rst),
+    .scan_en       (1'b0),
     .reg_req       (reg_req),
     .reg_addr      (reg_addr),
     .reg_ack       (reg_ack),

@@ -38,7 +38,8 @@ check() {
 
 for n in 320 384 512; do
   if build "free_list_$n" free_list_tb "-GNUM_PREGS=$n" \
-      tests/unit/free_list_tb.sv rtl/ren_free_list.sv rtl/ren_rf_64x64.sv tb/models/fakeregfile_64x64.sv; then
+      tests/unit/free_list_tb.sv rtl/ren_free_list.sv rtl/ren_rf_64x64.sv rtl/ren_clock_gate.sv \
+      tb/models/fakeregfile_64x64.sv tb/models/ICGx1_ASAP7_75t_L.sv; then
     check "free_list_$n" free_list_tb 1
     check "free_list_$n" free_list_tb 2
   fi
@@ -51,7 +52,8 @@ if build snapshot snapshot_tb "" \
   check snapshot snapshot_tb 2
 fi
 
-if build reg_port reg_port_tb "" tests/unit/reg_port_tb.sv rtl/ren_reg_port.sv rtl/ren_sync.sv; then
+if build reg_port reg_port_tb "" tests/unit/reg_port_tb.sv rtl/ren_reg_port.sv rtl/ren_sync.sv \
+    rtl/ren_clock_gate.sv tb/models/ICGx1_ASAP7_75t_L.sv; then
   check reg_port reg_port_tb 1
   check reg_port reg_port_tb 2
 fi
