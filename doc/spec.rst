@@ -289,20 +289,21 @@ function of registers only (the table's sources), so a flush or stall in the
 same cycle reaches it through the same logic as the data. The register
 files' read gates open on every restart after a flush, whatever the restored
 head, so that their enables stay off the flush refill path (review finding
-R5), and the macro's own read enable still selects the rows it reads. The data of a gated bank is
-unchanged: a flop clocked on an edge takes the same value as it did before,
-and a flop not clocked keeps the value that the ungated bank would have
-written back to itself.
+R5), and the macro's own read enable still selects the rows it reads. The
+data of a gated bank is unchanged: a flop clocked on an edge takes the same
+value as it did before, and a flop not clocked keeps the value that the
+ungated bank would have written back to itself.
 
-The macros' clock pins leave the tree before it is built, as in 1.0. Each
-macro's gate takes the place of the buffer that 1.0 put beside the macro's
-clock pin, and is fed from the net above the nearest register leaf. The other
-gates are placed by the placer beside their flops, which they drive without
-a buffer, and the tree builder balances the gates against the ungated
-registers. Port banks (S1, S5, writeback, retire and flush registers) stay on
+The macros' gates leave the tree before it is built, as the macros' clock
+pins did in 1.0. Each gate then sits beside its macro's clock pin, behind a
+buffer of its own that is fed from the net above the nearest register leaf,
+so that the macro is clocked at about the depth of the register leaves. The
+other 189 gates are placed by the placer beside their flops, and the tree
+builder balances them against the ungated registers. There are 204 gates in
+all. Port banks (S1, S5, writeback, retire and flush registers) stay on
 the ungated tree, so that every port register hangs on one balanced tree
-(review finding R11). Each scan chain starts and ends on an ungated flop,
-because the chain ends are port registers in capture.
+(review finding R11). Each scan chain starts and ends on an ungated flop
+where it holds one, because the chain ends are port registers in capture.
 
 We did not gate the S1 entries, although they change in 99% of cycles, since
 an empty entry loads the decode pins every cycle so that the late
@@ -310,10 +311,13 @@ an empty entry loads the decode pins every cycle so that the late
 staging row and window change in 30% to 75% of cycles and stay on plain
 enables.
 
-No data gating is added. In the workload a group is present in 76% of cycles
-and 99% of its lanes are valid, so holding the read selects or the comparator
-matrix still for an invalid lane would save little. The S2 gate already holds
-S2 and the logic after it still in the cycles without a group.
+The only data gating is in S2. An invalid source keeps its last
+architectural name and takes no earlier slot, so its map read, its S3 tag
+and the busy read behind it stay still. In the workload 37% of sources are
+invalid, and the logic of the map read fell by 1.1 mW at placement (run
+r13). A group is present in 76% of cycles and 99% of its lanes are valid, so
+gating per lane would save little, and the S2 gate already holds S2 and the
+logic after it still in the cycles without a group.
 
 Test
 ----
