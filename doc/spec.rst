@@ -261,12 +261,13 @@ register gates down to the entry, as the table shows.
      - the macro's read or write enable, in the access cycle
    * - Map entries
      - one an entry, 34
-     - entry written by the S2 group (from ``s2`` registers), or restore
+     - entry written by the group leaving S2 (from ``s2`` registers), or
+       restore
    * - Retirement-map entries
      - one an entry, 34
-     - entry named by a registered retirement lane (``ret_*_q``)
+     - entry named by a valid registered retirement lane (``ret_*_q``)
    * - Busy bits
-     - one for 8 tags, 40
+     - one for 8 tags, 40 at ``NUM_PREGS`` 320
      - a registered set or writeback tag in the group (``s3``, ``wb_*_q``)
    * - Register-port counters
      - low byte and upper 24 bits, 12
@@ -300,7 +301,7 @@ buffer of its own that is fed from the net above the nearest register leaf,
 so that the macro is clocked at about the depth of the register leaves. The
 other 189 gates are placed by the placer beside their flops, and the tree
 builder balances them against the ungated registers. There are 204 gates in
-all. Port banks (S1, S5, writeback, retire and flush registers) stay on
+all at ``NUM_PREGS`` 320. Port banks (S1, S5, writeback, retire and flush registers) stay on
 the ungated tree, so that every port register hangs on one balanced tree
 (review finding R11). Each scan chain starts and ends on an ungated flop
 where it holds one, because the chain ends are port registers in capture.

@@ -59,22 +59,41 @@ Runs
 Project simulations add the testbench at ``NUM_PREGS`` 384 and 512
 (tests/sim/run_params.sh), a four-state Icarus reset simulation in which no
 control or dispatch output is unknown after reset (tests/sim/reset_x.sh), and
-unit benches of the free list, snapshots and register port (tests/unit).
+unit benches of the free list, snapshots and register port (tests/unit). A
+unit bench of the clock gates (tests/unit/gates_tb.sv) drives the map, the
+retirement map, the busy table and the register-port counters side by side
+and checks every gate's enable in every cycle against the specification's
+clocking table, with the values against reference models. It failed on
+eight broken copies, among them a busy gate held open and a map gate without
+its restore term.
 Each script was seen to fail on a broken copy of the design.
+
+tests/power/enable_counts.sh runs the workload test with a probe bound into
+the units and counts, for every register bank and macro, the cycles in which
+it changes and the cycles in which its enable is high
+(runs/excerpts/enable_counts_1_0.txt and enable_counts_1_1.txt). Where a bank
+sits wholly behind a gate, a change with the gate closed fails the run, and
+the script fails on a wrong test name, on a bench without the probe and on a
+probe whose enable was moved one cycle late.
 
 Results
 -------
 
-On the RTL at ``NUM_PREGS`` = 320 every run passes. The sign-off tool's
-coverage check read 100% of lines and of branches, and its
-mutant draw caught 29 of 30 mutants over all modules and 18 of 20 in control
-logic, against bars of 26 and 14.
+On the RTL at ``NUM_PREGS`` = 320 every run passes. On the RTL of release
+1.1 the sign-off tool's coverage check read 100% of lines and of branches,
+and its mutant draw caught 29 of 30 mutants over all modules and 19 of 20 in
+control logic, against bars of 26 and 14. Four control mutants were replaced
+as proved equivalent, each on a clock gate's enable (a busy group, a
+register-port counter), whose extra clock edges load the value a bank
+already holds.
 
 RTL freeze
 ----------
 
-The RTL is frozen as it stands at commit 9473ee8, the last commit that
-changed rtl/ or design.json. The first full pass through routing called for
+Release 1.1 freezes the RTL again at commit d767e32, after the clock gates
+and the S2 hold of invalid sources (runs/r13_clock_gating.rst give the
+reason, measured on release 1.0). Release 1.0 froze it at commit 9473ee8, the
+last commit before 1.1 that changed rtl/ or design.json. The first full pass through routing called for
 no RTL change: the worst placed paths (the reset gating of the dispatch
 outputs, -7.6 ps in r03) met timing once the clock tree was built (r05). From
 the freeze on, CI runs the sign-off tool's coverage check beside the
@@ -84,16 +103,15 @@ report, a review or a failing test, recorded in runs/.
 Surviving mutants
 -----------------
 
-Three survivors remain. None can change an output under the stimulus that the
-interface note allows:
+Two survivors remain in the draw of release 1.1. Neither can change an
+output under the stimulus that the interface note allows:
 
 - ``ren_free_list`` ``live_index[2]`` stuck at 0 changes the window count only
   in the cycle after a restart, when allocation is held off and both versions
   give eight tags.
-- ``ren_free_list`` losing the staging write of slot 3 on a restart leaves a
-  slot marked empty, whose data is overwritten before it is read.
-- ``ren_free_list`` ``head_offset + 5 >= 14`` stuck at 0: the sum is at most
-  12, so the condition is always false.
+- ``ren_free_list`` with the reset condition of the slot registers stuck at
+  0 lets the slots load during reset. The reset marks every slot empty, and
+  a slot is written again before it is read.
 
 Weaknesses
 ----------

@@ -284,11 +284,13 @@ module renamer #(
     .snapshot_any        (dep_snapshot_any)
   );
 
-  logic [7:0]  head_uop_valid;
-  logic [23:0] head_src_valid;
+  logic [7:0]   head_uop_valid;
+  logic [23:0]  head_src_valid;
+  logic [119:0] head_src_arch;
 
   assign head_uop_valid = s1_head_q.uop_valid;
   assign head_src_valid = s1_head_q.src_valid;
+  assign head_src_arch = s1_head_q.src_arch;
 
   always_comb begin
     for (int slot = 0; slot < 8; slot++) begin
@@ -338,19 +340,23 @@ module renamer #(
 
   // An invalid source keeps its last name and takes no earlier slot, so the
   // map read and the busy read behind it stay still.
+  logic [119:0] s2_src_arch_next;
+  logic [191:0] s2_src_slot_next;
+
+  always_comb begin
+    for (int source = 0; source < 24; source++) begin
+      s2_src_arch_next[5*source +: 5] = dep_src_valid[source] ? head_src_arch[5*source +: 5] : s2_src_arch_q[5*source +: 5];
+      s2_src_slot_next[8*source +: 8] = dep_src_slot[8*source +: 8] & {8{dep_src_valid[source]}};
+    end
+  end
+
   always_ff @(posedge s2_clk) begin
     s2_uop_valid_q <= s1_head_q.uop_valid;
     s2_src_valid_q <= dep_src_valid;
-    for (int source = 0; source < 24; source++) begin
-      if (dep_src_valid[source]) begin
-        s2_src_arch_q[5*source +: 5] <= s1_head_q.src_arch[5*source +: 5];
-      end
-    end
+    s2_src_arch_q <= s2_src_arch_next;
     s2_cf_read_q <= dep_cf_read;
     s2_oszap_read_q <= dep_oszap_read;
-    for (int source = 0; source < 24; source++) begin
-      s2_src_slot_q[8*source +: 8] <= dep_src_slot[8*source +: 8] & {8{dep_src_valid[source]}};
-    end
+    s2_src_slot_q <= s2_src_slot_next;
     s2_cf_slot_q <= dep_cf_slot;
     s2_oszap_slot_q <= dep_oszap_slot;
     s2_entry_slot_q <= dep_entry_slot;

@@ -58,6 +58,12 @@ if build reg_port reg_port_tb "" tests/unit/reg_port_tb.sv rtl/ren_reg_port.sv r
   check reg_port reg_port_tb 2
 fi
 
+if build gates gates_tb "" tests/unit/gates_tb.sv rtl/ren_map.sv rtl/ren_retire_map.sv rtl/ren_busy.sv \
+    rtl/ren_reg_port.sv rtl/ren_sync.sv rtl/ren_clock_gate.sv tb/models/ICGx1_ASAP7_75t_L.sv; then
+  check gates gates_tb 1
+  check gates gates_tb 2
+fi
+
 if [ $failed -ne 0 ]; then
   echo "UNIT TESTS FAILED"
   exit 1
