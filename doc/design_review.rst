@@ -181,6 +181,7 @@ found by our own work get rows after these.
        per-macro figures for the drop, so the macros appear twice.
      - minor
      - No change to the figure, which is the sign-off's and follows the
-       specification. The README and the integration notes give the split,
-       and the drop analysis uses only the specification's figures.
+       specification. The README and the integration notes give the split.
+       The drop check draws the same total, so its figure errs on the safe
+       side.
      - sign-off power (runs r12 and r13)

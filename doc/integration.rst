@@ -71,6 +71,12 @@ Layers and power
    * - Power on the workload, TT
      - 88.1 mW (macros 63.0 mW, clock 5.3 mW, leakage 1.8 mW)
      - r12 sign-off
+   * - Of the macros' 63.0 mW, their own Liberty power
+     - 34.0 mW, almost all on the clock pins
+     - r12 sign-off
+   * - Of the macros' 63.0 mW, the specification's figures added for the drop
+     - 29.0 mW
+     - specification
    * - Static IR drop, VSS
      - 0.99% (6.92 mV)
      - r12 sign-off
@@ -80,6 +86,12 @@ Layers and power
    * - Macro power assumed for the drop
      - 2 mW per 64x28 SRAM, 3.5 mW per 64x64 register file (29 mW in all)
      - specification
+
+The sign-off's power figure counts the macros twice: once as their Liberty
+states and once as the specification's assumed figures for the drop, which
+the limits add to every macro. The cells alone drew 59.1 mW in r12. The
+sign-off's drop check draws the same total, with the macros counted twice,
+so its drop figure errs on the safe side.
 
 The macro figures are estimates. Both macros ship a typical view only, with no
 layout, so their power, their timing at SS and FF and their pin capacitances
