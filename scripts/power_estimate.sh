@@ -1,11 +1,12 @@
 #!/usr/bin/env bash
-# Usage: scripts/power_estimate.sh DATABASE OUTPUT_DIR [TITLE]
+# Usage: scripts/power_estimate.sh DATABASE OUTPUT_DIR [TITLE] [SPEF]
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 database=$(realpath "$1")
 out=$(realpath -m "$2")
 title=${3:-}
+spef=${4:+$(realpath "$4")}
 mkdir -p "$out"
 
 command -v signoff >/dev/null
@@ -36,7 +37,7 @@ for name in fakeram7_64x28 fakeregfile_64x64; do
 done
 
 # POWER
-POWER_MACRO_LIBS=$macro_libs POWER_DB=$database POWER_ACTIVITY=$activity POWER_TABLE=$out/instances.tsv \
+POWER_SPEF=$spef POWER_MACRO_LIBS=$macro_libs POWER_DB=$database POWER_ACTIVITY=$activity POWER_TABLE=$out/instances.tsv \
     openroad -threads 4 -no_init -no_splash -exit scripts/power_estimate.tcl > "$out/power.log" 2>&1 || {
     tail -n 5 "$out/power.log"
     echo "power_estimate: the power run failed"

@@ -20,9 +20,15 @@ foreach macro_lib $::env(POWER_MACRO_LIBS) {
 read_db $database
 
 # WIRES AND PORTS
-source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+# A routed database brings its extracted parasitics, any other is estimated
+# from placement.
+if {[info exists ::env(POWER_SPEF)] && $::env(POWER_SPEF) ne ""} {
+    read_spef $::env(POWER_SPEF)
+} else {
+    source $platform/setRC.tcl
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+}
 set_load 0.004 [all_outputs]
 
 # ACTIVITY
