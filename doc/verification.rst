@@ -90,9 +90,10 @@ already holds.
 RTL freeze
 ----------
 
-Release 1.1 freezes the RTL again at commit d767e32, after the clock gates
-and the S2 hold of invalid sources (runs/r13_clock_gating.rst give the
-reason, measured on release 1.0). Release 1.0 froze it at commit 9473ee8, the
+Release 1.1 freezes the RTL again at commit ebfec59, after the clock gates
+and the S2 hold of invalid sources (runs/r13_clock_gating.rst gives the
+reason, measured on release 1.0). Commit ebfec59 only rewrote the S2 hold of
+d767e32 so that Icarus elaborates it, with the same function. Release 1.0 froze it at commit 9473ee8, the
 last commit before 1.1 that changed rtl/ or design.json. The first full pass through routing called for
 no RTL change: the worst placed paths (the reset gating of the dispatch
 outputs, -7.6 ps in r03) met timing once the clock tree was built (r05). From
