@@ -111,6 +111,11 @@ foreach entry $macro_gates {
         }
     }
 
+    # The macro's clock pin takes 25 fF. ICGx1 drove it with 310 ps of slew
+    # at SS and ICGx4 with 63 ps, so each macro gate is an ICGx8DC, which
+    # stays under the registers' worst clock slew (run r14).
+    $gate swapMaster [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
+
     # The gate goes 2 um outside the macro on its pin side and the buffer
     # beyond it. Detailed placement moves both into the nearest row.
     set macro_box [$inst getBBox]

@@ -168,7 +168,8 @@ proc report_summary {stage} {
 # corner.
 proc report_clock_pin_slew {stage} {
     set worst {}
-    foreach pin [get_pins -hierarchical */CLK] {
+    set macro_clock_pins [get_pins -quiet -of_objects [get_cells -quiet *u_macro] -filter "is_clock"]
+    foreach pin [concat [get_pins -hierarchical */CLK] $macro_clock_pins] {
         set clocks [get_property $pin clocks]
         if {$clocks eq ""} {
             continue
