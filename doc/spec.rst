@@ -299,6 +299,8 @@ The macros' gates leave the tree before it is built, as the macros' clock
 pins did in 1.0. Each gate then sits beside its macro's clock pin, behind a
 buffer of its own that is fed from the net above the nearest register leaf,
 so that the macro is clocked at about the depth of the register leaves. The
+flow sizes these gates up to ICGx8DC, because a macro's clock pin takes
+25 fF (run r14). The
 other 189 gates are placed by the placer beside their flops, and the tree
 builder balances them against the ungated registers. There are 204 gates in
 all at ``NUM_PREGS`` 320. Port banks (S1, S5, writeback, retire and flush registers) stay on

@@ -123,7 +123,28 @@ Runs
      - 0
      - 10,389
      - r12_release_run.rst
+   * - r13
+     - clock tree, nine trials of the clock gates of release 1.1 (trial h
+       shown)
+     - +12.2
+     - 0
+     - +8.7
+     - not routed
+     - not routed
+     - 10,544
+     - r13_clock_gating.rst
+   * - r14
+     - detailed routing of release 1.1, stopped in the ECO (macro clock
+       slew)
+     - -23.1
+     - not read
+     - +1.2
+     - 0
+     - 0
+     - 10,563
+     - r14_release_1_1_attempt.rst
 
 Slack is at SS (hold at the worse of SS and FF from r05 on), with ideal clocks up to r04,
 5% derates and the specification's uncertainty. Cell area leaves out the macros (1,434 um2).
-The figures of r07, r10 and r12 are the sign-off tool's, on extracted parasitics.
+The figures of r07, r10 and r12 are the sign-off tool's, on extracted parasitics. Those of
+r14 are the flow's, on extracted parasitics before the ECO.

@@ -8,7 +8,12 @@ to dispatch over a credit link. Branch snapshots are held in eleven SRAMs and
 the free list in two register files. The block is built for ASAP7 with the
 yield-approved cell list at 800 MHz (SS, 0.63 V, 100 C).
 
-The block is **signed off**. Run r12 built it from an empty build folder
+Release 1.0 is **signed off**. Release 1.1, which cuts the power on the
+workload by gating the macros' clocks and the registers by entry, is in
+progress: its RTL, flow and power goals are in place, and it is not signed
+off yet (see Release 1.1 below). Everything else on this page is release 1.0.
+
+Run r12 built release 1.0 from an empty build folder
 with `make signoff RECORD=--record`, and ended in SIGNOFF PASS with the
 project checks passing. Two stages changed during the run, and make went on
 from each changed stage, so the build folder is the one that commit f35f040
@@ -56,6 +61,60 @@ written by `signoff run --record` in that run, holds its sign-off figures,
 and runs/r12_release_run.rst says how the run went. Every run is listed in
 runs/runs.rst.
 
+## Release 1.1, in progress
+
+Release 1.1 keeps the function, clocks, outline, pins and targets of 1.0 and
+aims at at most 75.0 mW on the workload and at most 22.6 mW of clock,
+register and logic power, both as goals in signoff/renamer.toml. The RTL is
+frozen again at commit ebfec59. The plan is in doc/spec.rst (Clock gating),
+its review in doc/design_review.rst (G1 to G3), and the measurements and
+trials behind it in runs/r13_clock_gating.rst.
+
+The sign-off's power figure is the cells' power plus the specification's
+assumed power of every macro for the drop, 29.0 mW in all. The macro group
+below therefore holds the macros twice: as their Liberty states, and as the
+specification assumes. The saving at the macros is what their Liberty charges
+for an idle clock edge; a memory that gated its own clock on its enable would
+save less than this table shows.
+
+| Group (mW) | 1.0 (r12, sign-off) | 1.1 (r14, routed, estimate) |
+|---|---|---|
+| Macros, their Liberty power | 34.03 | 7.85 |
+| Macros, the specification's figures | 29.00 | 29.00 |
+| Clock tree and gates | 5.28 | 4.32 |
+| Registers | 6.47 | 5.35 |
+| Logic, repair, hold and port buffers | 13.35 | 12.05 |
+| Total | 88.13 | about 58.6 |
+| Clock, register and logic power (goal 22.6) | 25.10 | 21.71 |
+
+| Figure | 1.0 (r12) | 1.1 (r14, routed) |
+|---|---|---|
+| Logic instances | 93,811 | 94,655 |
+| Cell area | 10,389 um2 | 10,563 um2 |
+| Hold buffers | 4,211 | 6,888 |
+| Clock gates | 69 | 204 |
+| Leakage | 1.79 mW | 1.81 mW |
+| Signal wire | 673,849 um | 699,648 um |
+
+The 1.1 column is scripts/power_estimate.sh on the routed database of run
+r14 with its extracted parasitics and the sign-off's own workload activity.
+On the 1.0 database the same estimate read 59.03 mW from cells against the
+sign-off's 59.13 mW. It is not a sign-off figure.
+
+Status of 1.1:
+
+- Done: the measurements, the plan and its review, the RTL with 135 new
+  clock gates and the S2 hold of invalid sources, a unit bench of every gate
+  enable, the flow's macro gates, and the ECO's repair with a 5 ps setup
+  margin (the swap after it stays as a residual step). CI passes.
+- Run r14 routed the design and stopped in the ECO: its macro gates (ICGx1)
+  drove the macros' clock pins with about 310 ps of slew
+  (runs/r14_release_1_1_attempt.rst). The gates are now ICGx8DC, under the
+  registers' worst clock slew at the tree.
+- Open: the release run of 1.1 from an empty build folder, its sign-off with
+  the two power goals, the hand-off views, and tag v1.1. Until then release
+  1.0 is the signed-off release, and the goals have no sign-off figure.
+
 ## Status
 
 - Closed: specification and review table, RTL of every unit (frozen, see
@@ -70,10 +129,11 @@ runs/runs.rst.
   `NUM_PREGS`. The specification states the corrected planned size with a
   count by unit, and the row stays in signoff/pending.
 - Known weakness: the register port's crossing path into the holding
-  register moves by about 15 ps with each full reroute. The ECO cannot keep
-  a setup margin for it, because repair_timing stops with RSZ-0074 when
-  asked to, so the threshold-voltage swap after the ECO covers it
-  (runs/r12).
+  register moves by about 15 ps with each full reroute. In release 1.0 the
+  ECO could not keep a setup margin for it, because repair_timing stopped
+  with RSZ-0074, so the threshold-voltage swap after the ECO covers it
+  (runs/r12). The flow of 1.1 repairs with a 5 ps margin
+  (runs/r13_clock_gating.rst).
 - The block has one level, so there is no flat timing across a hierarchy.
 
 ## Release 1.0
@@ -83,6 +143,11 @@ build folder, and `signoff run signoff/renamer.toml --release` on its final
 database ended in SIGNOFF PASS with 29 checks passed
 (runs/excerpts/r12_release.txt). The only listed miss is the instance count
 (signoff/pending).
+
+It is tagged v1.0 and builds from the tag as it did then:
+
+    git checkout v1.0
+    make signoff RECORD=--record
 
 The views are built from a clean checkout with the installed tools, and none
 of them is kept in the repository:
@@ -109,10 +174,10 @@ scan and every figure that is an estimate.
 
 ## RTL freeze
 
-The RTL is frozen as it stands at commit 9473ee8, the last commit that
-changed rtl/ or design.json. From the freeze on, CI runs the coverage check,
-and an RTL change needs a reason from a report, a review or a failing test,
-recorded in runs/.
+Release 1.1 froze the RTL again at commit ebfec59, after the clock gates
+whose reason is measured in runs/r13_clock_gating.rst. Release 1.0 froze it
+at commit 9473ee8. CI runs the coverage check, and an RTL change needs a
+reason from a report, a review or a failing test, recorded in runs/.
 
 ## Use
 
@@ -135,7 +200,7 @@ failed steps.
 |---|---|
 | `make bench` | lock, design and testbench checks on the RTL |
 | `make mutants`, `make coverage` | mutant draw and coverage |
-| `make unit` | unit benches of the free list, snapshots and register port |
+| `make unit` | unit benches of the free list, snapshots, register port and clock gates |
 | `make params` | testbench at `NUM_PREGS` 384 and 512 |
 | `make reset-x` | four-state reset simulation in Icarus |
 | `make scan` | shift simulation through every scan chain of the final database (`SCAN_DB` names another) |
@@ -145,6 +210,8 @@ failed steps.
 | `make check-cells`, `make check-slvt`, `make check-floorplan` | project checks of the cell list, SLVT share and floorplan |
 | `make cts`, `make route`, `make eco`, `make final`, `make gds` | the stages after placement (`make eco` includes the threshold-voltage swap) |
 | `make handoff` | the hand-off views in build/handoff/ and their check |
+| `bash tests/power/enable_counts.sh` | how often each bank and macro changes and is enabled on the workload |
+| `bash scripts/power_estimate.sh DB DIR [TITLE] [SPEF]` | power of a placed, tree or routed database on the workload, by unit, class and Vt |
 | `make check-handoff`, `make check-handoff-faults` | the hand-off check alone, and on damaged copies of the views (`HANDOFF_DIR` names another folder) |
 | `make signoff` | the flow to GDS, the hand-off views, the whole sign-off, then the project checks on the final database (scripts/project_checks.sh); `RECORD=--record` writes runs/signoff.csv |
 
