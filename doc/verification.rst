@@ -128,4 +128,11 @@ Weaknesses
   ``reg_clk`` cycles into a core reset.
 - Every run uses ``clk`` at 1.25 ns and ``reg_clk`` at 10 ns, with the phase
   varied by seed.
-- Gate-level simulation has not been run yet.
+- Gate-level simulation is the sign-off's: the testbench on the synthesized
+  and the final netlist, with no cell delays.
+- The scan shift simulation (tests/scan/shift_sim.sh) needs a model of the
+  macros' clock gate (ICGx8DC, tests/scan/models), since Liberty leaves its
+  function out. Those gates drive only the macros, which are on no chain,
+  so the shift cannot see them: a copy of the model that ignored ``SE``
+  still passed (run r15). Nothing checks that the macros are clocked in
+  shift, which no chain needs.

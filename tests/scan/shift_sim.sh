@@ -18,7 +18,7 @@ for tool in openroad yosys verilator timeout awk; do
 done
 [ -f "$database" ] || fail "no database $database"
 [ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
-models=(tb/models/ICGx1_ASAP7_75t_L.sv tb/models/fakeram7_64x28.sv tb/models/fakeregfile_64x64.sv)
+models=(tb/models/ICGx1_ASAP7_75t_L.sv tests/scan/models/ICGx8DC_ASAP7_75t_L.sv tb/models/fakeram7_64x28.sv tb/models/fakeregfile_64x64.sv)
 for file in "${models[@]}" tests/scan/chains.tcl tests/scan/shift_tb.sv flow/config.mk; do
   [ -f "$file" ] || fail "missing $file"
 done
