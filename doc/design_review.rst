@@ -62,7 +62,9 @@ found by our own work get rows after these.
        setup path of the block (run r07), and +22.4 ps from
        ``flush_snap_id_q`` and +7.0 ps from ``restore_second_q`` on the
        final database of run r10, which passed sign-off, and +16.2 ps and
-       +51.9 ps on the final database of the release run r12
+       +51.9 ps on the final database of the release run r12; +15.0 ps from
+       ``flush_snap_id_q`` on the final database of the release run r15
+       (release 1.1, flow report of the final stage)
    * - R6
      - A source that reads the destination of an earlier slot of its group
        sees the stale busy bit of the new tag and is dispatched ready.
@@ -105,7 +107,9 @@ found by our own work get rows after these.
        r05), 27.5 ps at sign-off after routing (run r07), and 41.5 ps at
        sign-off in run r10, where the register port's counters moved to the
        north-west corner with it, and 44.6 ps at sign-off in the release run
-       r12, on the first flop of a scan chain (``restore_second_q``)
+       r12, on the first flop of a scan chain (``restore_second_q``), and
+       31.0 ps at sign-off in the release run r15 of release 1.1, with 204
+       clock gates on the tree
    * - C1
      - A retirement in the cycle of ``flush_full`` moves the retire head only
        at edge 2, while the free list was read at the old retire head in cycle
@@ -163,7 +167,9 @@ found by our own work get rows after these.
      - minor
      - The re-stitch after the tree puts an ungated flop at each end of a
        chain that holds one, and prints any chain that does not.
-     - sign-off port skew on the scan ports in ``func`` (run r13)
+     - sign-off port skew on the scan ports in ``func`` (run r13); the
+       re-stitch of run r15 found an ungated flop for every chain end, and
+       sign-off port skew passed at 31.0 ps (run r15)
    * - G2
      - A gate's enable must meet setup at the gate's clock pin, one cell delay
        before the flops or macro it drives. The register files' read enable in
@@ -173,8 +179,9 @@ found by our own work get rows after these.
      - The plan states the earlier setup. The read gates open on every
        restart from registers only, and the macro's read enable still
        selects the rows.
-     - sign-off setup at SS, clock-gating checks included (run r13); bench
-       runs ``flush_storm`` and ``full_flush``
+     - sign-off setup at SS, clock-gating checks included (run r13, and
+       +3.2 ps for the whole block in the release run r15); bench runs
+       ``flush_storm`` and ``full_flush``
    * - G3
      - The block's power figure of 88.1 mW holds 34.0 mW of the macros' own
        Liberty power and, added to it, 29.0 mW of the specification's
@@ -184,4 +191,5 @@ found by our own work get rows after these.
        specification. The README and the integration notes give the split.
        The drop check draws the same total, so its figure errs on the safe
        side.
-     - sign-off power (runs r12 and r13)
+     - sign-off power (runs r12 and r13; in run r15 the macros' 36.8 mW hold
+       7.8 mW of Liberty power and the same 29.0 mW)

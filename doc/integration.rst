@@ -66,32 +66,49 @@ Layers and power
    :header-rows: 1
 
    * - Figure
-     - Value
-     - Source
+     - Release 1.1
+     - Release 1.0
    * - Power on the workload, TT
-     - 88.1 mW (macros 63.0 mW, clock 5.3 mW, leakage 1.8 mW)
-     - r12 sign-off
-   * - Of the macros' 63.0 mW, their own Liberty power
+     - 58.7 mW (r15 sign-off)
+     - 88.1 mW (r12 sign-off)
+   * - Of it, the macros
+     - 36.8 mW
+     - 63.0 mW
+   * - Of the macros' power, their own Liberty power
+     - 7.8 mW, almost all on the clock pins
      - 34.0 mW, almost all on the clock pins
-     - r12 sign-off
-   * - Of the macros' 63.0 mW, the specification's figures added for the drop
+   * - Of the macros' power, the specification's figures added for the drop
      - 29.0 mW
-     - specification
+     - 29.0 mW
+   * - Clock, register and logic power
+     - 21.8 mW (clock 4.5, registers 5.4, logic 12.0)
+     - 25.1 mW (clock 5.3, registers 6.5, logic 13.3)
+   * - Leakage, cells and macros
+     - 1.8 mW
+     - 1.8 mW
    * - Static IR drop, VSS
+     - 0.62% (4.33 mV)
      - 0.99% (6.92 mV)
-     - r12 sign-off
    * - Static IR drop, VDD
+     - 0.69% (4.81 mV)
      - 0.95% (6.66 mV)
-     - r12 sign-off
    * - Macro power assumed for the drop
      - 2 mW per 64x28 SRAM, 3.5 mW per 64x64 register file (29 mW in all)
-     - specification
+     - the same (specification)
 
 The sign-off's power figure counts the macros twice: once as their Liberty
 states and once as the specification's assumed figures for the drop, which
-the limits add to every macro. The cells alone drew 59.1 mW in r12. The
-sign-off's drop check draws the same total, with the macros counted twice,
-so its drop figure errs on the safe side.
+the limits add to every macro. The cells alone drew 29.7 mW in r15 and
+59.1 mW in r12. The sign-off's drop check draws the same total, with the
+macros counted twice, so its drop figure errs on the safe side.
+
+Release 1.1 gates the clock of every macro and of the register banks by
+entry (doc/spec.rst, Clock gating). Most of its saving is at the macros'
+clock pins: their Liberty charges 1.345 pJ for every clock edge of a
+snapshot SRAM whether it is accessed or not, and the gates stop the edges of
+idle cycles. A memory that gated its own clock on its enable would draw less
+for an idle edge, and gating it outside would then save less than the table
+shows.
 
 The macro figures are estimates. Both macros ship a typical view only, with no
 layout, so their power, their timing at SS and FF and their pin capacitances
@@ -172,7 +189,7 @@ through at most the reset and valid gating. The inputs are timed with a
      - ``reg_clk``
      - 4 ns
 
-.. list-table:: Mean clock arrival at the registers (r12 sign-off)
+.. list-table:: Mean clock arrival at the registers (r15 sign-off)
    :header-rows: 1
 
    * - Clock
@@ -180,19 +197,20 @@ through at most the reset and valid gating. The inputs are timed with a
      - TT
      - FF
    * - ``clk``
-     - 376.4 ps
-     - 287.4 ps
-     - 237.2 ps
+     - 376.6 ps
+     - 283.3 ps
+     - 230.3 ps
    * - ``reg_clk``
-     - 60.6 ps
-     - 44.9 ps
-     - 35.9 ps
+     - 60.4 ps
+     - 44.8 ps
+     - 35.8 ps
 
 The chip's tree must deliver ``clk`` to the block's ``clk`` pin so that the
 neighbours' port registers are clocked near the block's mean arrival. The
 hand-off SDC writes these arrivals out as numbers, and the Liberty views
 contain the tree's insertion delay in their arcs. Port skew against the mean
-was at most 44.6 ps in r12 (limit 62.5 ps).
+was at most 31.0 ps in r15 (limit 62.5 ps), and 44.6 ps in release 1.0
+(r12).
 
 Register-port crossing
 ----------------------
@@ -225,6 +243,10 @@ clock, and in shift every scan port gets 40% of the 10 ns period.
    * - ``scan_in[23]``, ``scan_out[23]``
      - ``reg_clk``
      - 50
+
+Every clock gate of release 1.1 is held open while ``scan_en`` is high, so
+shift clocks every flop and macro, and each chain begins and ends on a flop
+that no gate drives.
 
 The chains are stitched again after the clock tree, by clock leaf, so their
 order follows the layout and can change with each run. The test program must

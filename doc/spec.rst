@@ -246,6 +246,9 @@ snapshot macros in 14% of cycles and each register file port in about 32%
 spent in equal parts on ungated banks and on banks whose gate opens in three
 cycles of four. Release 1.1 therefore gates the macros' clocks and moves the
 register gates down to the entry, as the table shows.
+Release 1.1 draws 58.7 mW on the workload at TT, of which 21.8 mW is clock,
+register and logic power, and its macros' own Liberty power is 7.8 mW
+(run r15, sign-off).
 
 .. list-table::
    :header-rows: 1
@@ -308,7 +311,7 @@ the ungated tree, so that every port register hangs on one balanced tree
 (review finding R11). Each scan chain starts and ends on an ungated flop
 where it holds one, because the chain ends are port registers in capture.
 
-We did not gate the S1 entries, although they change in 99% of cycles, since
+The S1 entries are not gated, although they change in 99% of cycles, since
 an empty entry loads the decode pins every cycle so that the late
 ``dec_valid`` drives only the valid bits. The free list's prefetch slots,
 staging row and window change in 30% to 75% of cycles and stay on plain

@@ -143,8 +143,18 @@ Runs
      - 0
      - 10,563
      - r14_release_1_1_attempt.rst
+   * - r15
+     - release 1.1: GDS, hand-off views and whole sign-off from an empty
+       build folder, SIGNOFF PASS with both power goals
+     - +3.2
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 10,445
+     - r15_release_1_1.rst
 
 Slack is at SS (hold at the worse of SS and FF from r05 on), with ideal clocks up to r04,
 5% derates and the specification's uncertainty. Cell area leaves out the macros (1,434 um2).
-The figures of r07, r10 and r12 are the sign-off tool's, on extracted parasitics. Those of
+The figures of r07, r10, r12 and r15 are the sign-off tool's, on extracted parasitics. Those of
 r14 are the flow's, on extracted parasitics before the ECO.

@@ -8,112 +8,111 @@ to dispatch over a credit link. Branch snapshots are held in eleven SRAMs and
 the free list in two register files. The block is built for ASAP7 with the
 yield-approved cell list at 800 MHz (SS, 0.63 V, 100 C).
 
-Release 1.0 is **signed off**. Release 1.1, which cuts the power on the
-workload by gating the macros' clocks and the registers by entry, is in
-progress: its RTL, flow and power goals are in place, and it is not signed
-off yet (see Release 1.1 below). Everything else on this page is release 1.0.
+Release 1.1 is **signed off**. It keeps the function, ports, clocks, outline,
+pin order and targets of release 1.0, and gates the macros' clocks and the
+registers by entry, which takes the power on the workload from 88.1 mW to
+58.7 mW and the clock, register and logic power from 25.1 mW to
+21.8 mW. Release 1.0 stays signed off and builds from its tag (see
+Release 1.0).
 
-Run r12 built release 1.0 from an empty build folder
-with `make signoff RECORD=--record`, and ended in SIGNOFF PASS with the
-project checks passing. Two stages changed during the run, and make went on
-from each changed stage, so the build folder is the one that commit f35f040
-(release 1.0) builds from empty (runs/r12_release_run.rst). Setup, hold and the
-other slack checks pass in both modes at SS, TT and FF, with routing, clocks,
-slew, port skew, IR drop, DRC, LVS, equivalence, crossings and the
+Run r15 built release 1.1 from an empty build folder with
+`make signoff RECORD=--record`, and ended in SIGNOFF PASS with both power
+goals and the project checks passing (runs/r15_release_1_1.rst). Setup, hold
+and the other slack checks pass in both modes at SS, TT and FF, with routing,
+clocks, slew, port skew, IR drop, DRC, LVS, equivalence, crossings and the
 gate-level testbench. The instance count stays over the planned figure (see
 Status).
 
-![Routed block](runs/img/final_r12.png)
+![Routed block](runs/img/final_r15.png)
 
-The picture is the final database of run r12, drawn by flow/route_image.py
+The picture is the final database of run r15, drawn by flow/route_image.py
 with the routing layers M2 to M7 and no cell outlines: snapshot SRAMs in two
 rows along the north edge, free-list register files against the east edge,
-all data pins on the south edge. runs/img/place_units_r10.png is its
-placement coloured by unit (r12 placed exactly as r10).
+all data pins on the south edge.
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup slack, `func` and `shift`, SS, TT and FF | not negative | +7.9 ps (`func`, SS) | r12 sign-off |
-| Hold slack, `func` and `shift`, SS, TT and FF | not negative | +3.9 ps (FF) | r12 sign-off |
-| Port skew from the mean | 62.5 ps | 44.6 ps (SS) | r12 sign-off |
-| Clock slew at TT | at most 60 ps | 32.9 ps, none over | r12 sign-off |
-| Slew at SS | at most 320 ps | none over, worst 290.5 ps | r12 sign-off |
-| Routing | no fault | none | r12 sign-off |
-| Static IR drop | 2% per rail | 0.99% VSS, 0.95% VDD | r12 sign-off |
-| DRC, LVS | no fault | pass (LVS traces metal to pins, the kit has no LVS deck) | r12 sign-off |
-| Power on the workload, TT | reported | 88.1 mW (macros as their Liberty states, so an estimate) | r12 sign-off |
-| Throughput (`groups_per_kcycle`) | at least 1000 | 1000 | r12 sign-off, bench `workload` |
-| Latency, decode pins to dispatch pins | at most 5 cycles | 5 | r12 sign-off, bench `workload` |
-| Flush to first renamed group | at most 4 cycles | 4 (3 for a branch flush) | r12 sign-off, bench `workload` |
-| Coverage, lines and branches | at least 90% | 100% | r12 sign-off |
-| Instances | about 50,000 | 93,811 placed, 89,630 synthesized (open; corrected planned size in doc/spec.rst) | r12 |
-| Outline | fixed at RTL freeze | 205.2 x 102.6 um die, 203.04 x 101.52 um core | r12 sign-off |
-| Starting utilization | 53% | 52.8% at floorplan, 57.7% final | r12 |
-| SLVT share | at most 28% | 8.6% of logic instances | r12 |
-| Cell list | no banned cell | none in any netlist or in the final database with fill | r12 |
-| Scan chains | at most 400 flops | 24 chains, longest 256, shift simulation passes | r12 |
-| Flush refill read | not negative | +16.2 ps at SS on the final database | r12 |
+| Setup slack, `func` and `shift`, SS, TT and FF | not negative | +3.2 ps (`func`, SS) | r15 sign-off |
+| Hold slack, `func` and `shift`, SS, TT and FF | not negative | +6.9 ps (FF) | r15 sign-off |
+| Port skew from the mean | 62.5 ps | 31.0 ps (SS) | r15 sign-off |
+| Clock slew at TT | at most 60 ps | 37.9 ps, none over | r15 sign-off |
+| Slew at SS | at most 320 ps | none over, worst 301.3 ps | r15 sign-off |
+| Routing | no fault | none | r15 sign-off |
+| Static IR drop | 2% per rail | 0.62% VSS, 0.69% VDD | r15 sign-off |
+| DRC, LVS | no fault | pass (LVS traces metal to pins, the kit has no LVS deck) | r15 sign-off |
+| Power on the workload, TT (goal of 1.1) | at most 75.0 mW | 58.7 mW (macros as their Liberty states plus the specification's 29.0 mW, so an estimate) | r15 sign-off |
+| Clock, register and logic power, TT (goal of 1.1) | at most 22.6 mW | 21.8 mW | r15 sign-off |
+| Throughput (`groups_per_kcycle`) | at least 1000 | 1000 | r15 sign-off, bench `workload` |
+| Latency, decode pins to dispatch pins | at most 5 cycles | 5 | r15 sign-off, bench `workload` |
+| Flush to first renamed group | at most 4 cycles | 4 (3 for a branch flush) | r15 sign-off, bench `workload` |
+| Coverage, lines and branches | at least 90% | 100% | r15 sign-off |
+| Instances | about 50,000 | 93,192 placed, 88,104 synthesized (open; corrected planned size in doc/spec.rst) | r15 |
+| Outline | fixed at RTL freeze | 205.2 x 102.6 um die, 203.04 x 101.52 um core | r15 sign-off |
+| Starting utilization | 53% | 52.8% at floorplan, 58.0% final | r15 |
+| SLVT share | at most 28% | 8.9% of logic instances | r15 |
+| Cell list | no banned cell | none in any netlist or in the final database with fill | r15 |
+| Scan chains | at most 400 flops | 24 chains, longest 256, shift simulation passes | r15 |
+| Flush refill read | not negative | +15.0 ps at SS on the final database | r15 |
 
-Every figure comes from run r12 on commit f35f040. runs/signoff.csv,
+Every figure comes from run r15 (release 1.1, tag v1.1). runs/signoff.csv,
 written by `signoff run --record` in that run, holds its sign-off figures,
-and runs/r12_release_run.rst says how the run went. Every run is listed in
+and runs/r15_release_1_1.rst says how the run went. Every run is listed in
 runs/runs.rst.
 
-## Release 1.1, in progress
+## Release 1.1
 
-Release 1.1 keeps the function, clocks, outline, pins and targets of 1.0 and
-aims at at most 75.0 mW on the workload and at most 22.6 mW of clock,
-register and logic power, both as goals in signoff/renamer.toml. The RTL is
-frozen again at commit ebfec59. The plan is in doc/spec.rst (Clock gating),
-its review in doc/design_review.rst (G1 to G3), and the measurements and
-trials behind it in runs/r13_clock_gating.rst.
+Release 1.1 is the commit tagged v1.1. Run r15 built it on 2026-12-25 from
+an empty build folder with `make signoff RECORD=--record`: the flow ran on
+commits 3ed2db6 and df860d7, and the sign-off and the project checks ran
+again on commit 0aad7ef, which adds a model for the scan shift simulation.
+Every stage of the flow was up to date in that last `make`, because the
+inputs of every flow stage are the same files in all three commits and in
+the tag.
+`signoff run signoff/renamer.toml --release` on the final database ended in
+SIGNOFF PASS with 29 checks passed, the two power goals among them
+(runs/excerpts/r15_release.txt). The only listed miss is the instance count
+(signoff/pending). It builds from the tag:
+
+    git checkout v1.1
+    make signoff RECORD=--record    # about 5.5 h on 11 threads
+
+The plan is in doc/spec.rst (Clock gating), its review in
+doc/design_review.rst (G1 to G3), the measurements and trials behind it in
+runs/r13_clock_gating.rst, the first attempt at the release run in
+runs/r14_release_1_1_attempt.rst, and the release run in
+runs/r15_release_1_1.rst. The RTL is frozen at commit ebfec59. The hand-off
+views are the same files as in release 1.0 (see Hand-off views), built by
+the run's `make signoff`.
 
 The sign-off's power figure is the cells' power plus the specification's
 assumed power of every macro for the drop, 29.0 mW in all. The macro group
 below therefore holds the macros twice: as their Liberty states, and as the
 specification assumes. The saving at the macros is what their Liberty charges
 for an idle clock edge; a memory that gated its own clock on its enable would
-save less than this table shows.
+save less than this table shows. Both columns are the sign-off's power
+tables split by scripts/power_table.py (runs/excerpts/power_1_0.txt and
+power_1_1.txt).
 
-| Group (mW) | 1.0 (r12, sign-off) | 1.1 (r14, routed, estimate) |
+| Group (mW) | 1.0 (r12, sign-off) | 1.1 (r15, sign-off) |
 |---|---|---|
 | Macros, their Liberty power | 34.03 | 7.85 |
 | Macros, the specification's figures | 29.00 | 29.00 |
-| Clock tree and gates | 5.28 | 4.32 |
-| Registers | 6.47 | 5.35 |
-| Logic, repair, hold and port buffers | 13.35 | 12.05 |
-| Total | 88.13 | about 58.6 |
-| Clock, register and logic power (goal 22.6) | 25.10 | 21.71 |
+| Clock tree and gates | 5.28 | 4.44 |
+| Registers | 6.47 | 5.39 |
+| Logic, repair, hold and port buffers | 13.35 | 11.98 |
+| Total | 88.13 | 58.66 |
+| Clock, register and logic power (goal 22.6) | 25.10 | 21.81 |
 
-| Figure | 1.0 (r12) | 1.1 (r14, routed) |
+| Figure | 1.0 (r12) | 1.1 (r15) |
 |---|---|---|
-| Logic instances | 93,811 | 94,655 |
-| Cell area | 10,389 um2 | 10,563 um2 |
-| Hold buffers | 4,211 | 6,888 |
+| Logic instances | 93,811 | 93,192 |
+| Cell area | 10,389 um2 | 10,445 um2 |
+| Hold buffers | 4,211 | 5,421 |
 | Clock gates | 69 | 204 |
-| Leakage | 1.79 mW | 1.81 mW |
-| Signal wire | 673,849 um | 699,648 um |
-
-The 1.1 column is scripts/power_estimate.sh on the routed database of run
-r14 with its extracted parasitics and the sign-off's own workload activity.
-On the 1.0 database the same estimate read 59.03 mW from cells against the
-sign-off's 59.13 mW. It is not a sign-off figure.
-
-Status of 1.1:
-
-- Done: the measurements, the plan and its review, the RTL with 135 new
-  clock gates and the S2 hold of invalid sources, a unit bench of every gate
-  enable, the flow's macro gates, and the ECO's repair with a 5 ps setup
-  margin (the swap after it stays as a residual step). CI passes.
-- Run r14 routed the design and stopped in the ECO: its macro gates (ICGx1)
-  drove the macros' clock pins with about 310 ps of slew
-  (runs/r14_release_1_1_attempt.rst). The gates are now ICGx8DC, under the
-  registers' worst clock slew at the tree.
-- Open: the release run of 1.1 from an empty build folder, its sign-off with
-  the two power goals, the hand-off views, and tag v1.1. Until then release
-  1.0 is the signed-off release, and the goals have no sign-off figure.
+| Leakage, cells and macros | 1.79 mW | 1.80 mW |
+| Signal wire | 673,849 um | 700,347 um |
 
 ## Status
 
@@ -122,37 +121,41 @@ Status of 1.1:
   synthesized and on the final netlist; coverage 100% of lines and branches;
   mutants within their bars), cell list and checker, constraints for `func`
   and `shift`, the flow to GDS with an ECO stage and a threshold-voltage
-  swap after it, the hand-off views, and sign-off (r12). The scan chains are
-  stitched again by clock leaf on the tree, which cut the tree's hold
-  buffers from 5,244 to 3,727.
+  swap after it, the hand-off views, and sign-off of release 1.0 (r12) and
+  release 1.1 (r15) with both power goals.
 - Open: the instance count is well over the planned 50,000 at every legal
   `NUM_PREGS`. The specification states the corrected planned size with a
   count by unit, and the row stays in signoff/pending.
 - Known weakness: the register port's crossing path into the holding
-  register moves by about 15 ps with each full reroute. In release 1.0 the
-  ECO could not keep a setup margin for it, because repair_timing stopped
-  with RSZ-0074, so the threshold-voltage swap after the ECO covers it
-  (runs/r12). The flow of 1.1 repairs with a 5 ps margin
-  (runs/r13_clock_gating.rst).
+  register moves with each full reroute. In release 1.0 the ECO could not
+  keep a setup margin for it (repair_timing stopped with RSZ-0074). Release
+  1.1 repairs with a 5 ps margin; in r15 the ECO's full reroute then took
+  that path from above +5 ps to +0.3 ps, and the threshold-voltage swap
+  after the ECO moved 10 cells to LVT as a residual step
+  (runs/r15_release_1_1.rst).
+- Release 1.1 has 5,421 hold buffers against 4,211 in 1.0: the macros are
+  clocked one gate later, and the tree is balanced against 189 register
+  gates.
 - The block has one level, so there is no flat timing across a hierarchy.
 
 ## Release 1.0
 
-Release 1.0 is commit f35f040. Run r12 built it on 2026-12-24 from an empty
-build folder, and `signoff run signoff/renamer.toml --release` on its final
-database ended in SIGNOFF PASS with 29 checks passed
-(runs/excerpts/r12_release.txt). The only listed miss is the instance count
-(signoff/pending).
-
-It is tagged v1.0 and builds from the tag as it did then:
+Release 1.0 is commit f35f040, tagged v1.0. Run r12 built it on 2026-12-24
+from an empty build folder, and `signoff run signoff/renamer.toml --release`
+on its final database ended in SIGNOFF PASS with 29 checks passed
+(runs/excerpts/r12_release.txt). It drew 88.1 mW on the workload, and its
+figures are in the 1.0 columns above and in runs/r12_release_run.rst. It
+builds from the tag as it did then, with the same tools:
 
     git checkout v1.0
-    make signoff RECORD=--record
+    make signoff RECORD=--record    # about 3.5 h on 8 threads
+
+## Hand-off views
 
 The views are built from a clean checkout with the installed tools, and none
 of them is kept in the repository:
 
-    make signoff RECORD=--record    # flow to GDS, views, sign-off, project checks (about 3.5 h on 8 threads)
+    make signoff RECORD=--record    # flow to GDS, views, sign-off, project checks (about 5.5 h on 11 threads for 1.1)
     make handoff                    # the views alone, once build/renamer/6_final.odb exists
 
 | View | File in build/handoff/ |
