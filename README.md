@@ -56,14 +56,14 @@ all data pins on the south edge.
 | Scan chains | at most 400 flops | 24 chains, longest 256, shift simulation passes | r15 |
 | Flush refill read | not negative | +15.0 ps at SS on the final database | r15 |
 
-Every figure comes from run r15 (release 1.1, tag v1.1). runs/signoff.csv,
+Every figure comes from run r15 (release 1.1, commit eed036c, tag v1.1). runs/signoff.csv,
 written by `signoff run --record` in that run, holds its sign-off figures,
 and runs/r15_release_1_1.rst says how the run went. Every run is listed in
 runs/runs.rst.
 
 ## Release 1.1
 
-Release 1.1 is the commit tagged v1.1. Run r15 built it on 2026-12-25 from
+Release 1.1 is commit eed036c, tagged v1.1. Run r15 built it on 2026-12-25 from
 an empty build folder with `make signoff RECORD=--record`: the flow ran on
 commits 3ed2db6 and df860d7, and the sign-off and the project checks ran
 again on commit 0aad7ef, which adds a model for the scan shift simulation.
@@ -75,7 +75,7 @@ SIGNOFF PASS with 29 checks passed, the two power goals among them
 (runs/excerpts/r15_release.txt). The only listed miss is the instance count
 (signoff/pending). It builds from the tag:
 
-    git checkout v1.1
+    git checkout v1.1               # commit eed036c
     make signoff RECORD=--record    # about 5.5 h on 11 threads
 
 The plan is in doc/spec.rst (Clock gating), its review in
@@ -147,7 +147,7 @@ on its final database ended in SIGNOFF PASS with 29 checks passed
 figures are in the 1.0 columns above and in runs/r12_release_run.rst. It
 builds from the tag as it did then, with the same tools:
 
-    git checkout v1.0
+    git checkout v1.0               # commit f35f040
     make signoff RECORD=--record    # about 3.5 h on 8 threads
 
 ## Hand-off views
