@@ -73,3 +73,4 @@ check-handoff-faults:
 	bash tests/handoff/damaged.sh $(HANDOFF_DIR)
 
 -include flow/flow.mk
+-include eco/eco.mk

@@ -525,9 +525,18 @@ A read goes as follows, all in ``reg_clk`` cycles:
    * - 0x88
      - ``num_pregs``
      - ``NUM_PREGS``
+   * - 0x89
+     - ``branch_flushes``
+     - Flushes taken with ``flush_full`` low (snapshot restores)
+   * - 0x8A
+     - ``full_flushes``
+     - Flushes taken with ``flush_full`` high (retirement-map restores)
 
 Other addresses read 0. Counters are 32 bits, wrap, and are cleared only by
-the core reset. The word is taken from the core state at one edge between the
+the core reset. A counter counts only in cycles outside the core reset, so a
+flush presented while ``rst_n`` is low, or before the block has left reset,
+is not counted. The two flush counters are new in release 1.2, and 0x89 and
+0x8A read 0 in releases 1.0 and 1.1. The word is taken from the core state at one edge between the
 request and the acknowledge. When a read meets an update of the same entry or
 counter, either the old or the new value may be returned, so the order is
 free.
