@@ -1,0 +1,656 @@
+source flow/load_corners.tcl
+source flow/reports.tcl
+
+set eco_dir $::env(ECO_DIR)
+read_db $results/6_final.odb
+set ::clock_tree_built 1
+source flow/design.tcl
+set database [ord::get_db]
+set start_seconds [clock seconds]
+foreach corner {slow fast} {
+    read_spef -corner $corner $results/6_final.spef
+}
+source $eco_dir/cones.tcl
+
+# NAMES AND PLACES
+proc plain {name} {
+    return [string map {"\\" ""} $name]
+}
+
+proc center {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {a b} {
+    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+set registers {}
+foreach inst [$block getInsts] {
+    if {[regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} {
+        dict set registers [lindex [split [plain [$inst getName]] "$"] 0] $inst
+    }
+}
+
+proc register {name} {
+    global registers
+    if {![dict exists $registers $name]} {
+        error "eco: no register $name in the database"
+    }
+    return [dict get $registers $name]
+}
+
+# Every net whose pins change is rerouted, and only those.
+set touched {}
+
+proc attach {iterm net} {
+    global touched
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+        dict set touched [$old getName] 1
+        $iterm disconnect
+    }
+    $iterm connect $net
+    dict set touched [$net getName] 1
+}
+
+# START
+report_summary "eco start"
+set start_cells {}
+foreach inst [$block getInsts] {
+    dict set start_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# CROSSING MARGIN OF RELEASE 1.1
+# The crossing from cross_address into hold_word is judged at placement on
+# estimated wires, against its own figure for release 1.1 on the same
+# estimate.
+proc crossing_slack {} {
+    utl::redirectStringBegin
+    report_checks -path_delay max -scenes slow -through [get_pins -hierarchical u_reg_port.hold_word*/D] \
+        -from [get_clocks reg_clk] -format end -group_path_count 1
+    set text [utl::redirectStringEnd]
+    if {![regexp {(-?[0-9.]+)\s+\((VIOLATED|MET)\)} $text -> slack]} {
+        error "eco: no crossing path into hold_word"
+    }
+    return $slack
+}
+estimate_parasitics -placement
+set base_crossing [crossing_slack]
+puts "eco: crossing slack of release 1.1 on estimated wires $base_crossing ps"
+
+# The fillers are taken out for the new cells and put back where they stay
+# free after legalization.
+set fillers {}
+foreach inst [$block getInsts] {
+    if {[string match FILLER* [[$inst getMaster] getName]]} {
+        lappend fillers [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+}
+remove_fillers
+global_route -start_incremental
+
+# CELLS AND NETS OF THE CONES
+set new_insts {}
+foreach entry $eco_nets {
+    if {[$block findNet $entry] ne "NULL"} {
+        error "eco: net $entry already exists"
+    }
+    odb::dbNet_create $block $entry
+}
+foreach entry $eco_cells {
+    lassign $entry name master_name
+    if {[$block findInst $name] ne "NULL"} {
+        error "eco: cell $name already exists"
+    }
+    set master [$database findMaster $master_name]
+    if {$master eq "NULL"} {
+        error "eco: no master $master_name"
+    }
+    dict set new_insts $name [odb::dbInst_create $block $master $name]
+}
+
+# Ends in the old logic are first joined at their root net, and moved to the
+# nearest buffered copy once the new cells have places.
+set ends {}
+foreach entry $eco_pins {
+    lassign $entry name pin kind reference end_pin
+    set iterm [[dict get $new_insts $name] findITerm $pin]
+    switch $kind {
+        net {
+            set net [$block findNet $reference]
+        }
+        register {
+            set net [[[register $reference] findITerm $end_pin] getNet]
+            lappend ends [list $iterm $kind $reference]
+        }
+        port {
+            set net [[$block findBTerm $reference] getNet]
+            lappend ends [list $iterm $kind $reference]
+        }
+        output {
+            # The signal is taken ahead of the port's output buffers.
+            set net [[$block findBTerm $reference] getNet]
+            while {1} {
+                set driver ""
+                foreach other [$net getITerms] {
+                    if {[$other isOutputSignal]} {
+                        set driver [$other getInst]
+                    }
+                }
+                if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+                    break
+                }
+                set net [[$driver findITerm A] getNet]
+            }
+            lappend ends [list $iterm $kind $reference]
+        }
+        default {
+            error "eco: end $kind of $name/$pin is not handled"
+        }
+    }
+    attach $iterm $net
+}
+
+# JOIN AT THE HOLDING REGISTER
+# Each bit of the holding register takes the flush counters' select through
+# the fast input of an AO21 next to its D pin: hold_load and flush_word load
+# it, and the release 1.1 select keeps its own path.
+set hold_load [$block findNet u_reg_port.hold_load]
+if {$hold_load eq "NULL"} {
+    error "eco: the cones bring no hold_load net"
+}
+set join_insts {}
+for {set bit 0} {$bit < 32} {incr bit} {
+    set flop [register "u_reg_port.hold_word\[$bit\]"]
+    set d_pin [$flop findITerm D]
+    set old_d [$d_pin getNet]
+    set join [odb::dbInst_create $block [$database findMaster AO21x2_ASAP7_75t_SL] eco_join_hold_word_$bit]
+    set join_net [odb::dbNet_create $block eco_join_hold_word_${bit}_d]
+    attach [$join findITerm A1] $hold_load
+    attach [$join findITerm A2] [$block findNet "u_reg_port.flush_word\[$bit\]"]
+    attach [$join findITerm B] $old_d
+    attach [$join findITerm Y] $join_net
+    attach $d_pin $join_net
+    dict set new_insts [$join getName] $join
+    dict set join_insts [$join getName] $flop
+}
+
+# FIRST PLACES
+# Each new cell goes to the mean place of the pins that its nets reach,
+# repeated until the places settle. Nets of more than 24 pins pull nothing,
+# and the join cells sit on their flops.
+set places {}
+set anchor {0 0}
+for {set bit 0} {$bit < 32} {incr bit} {
+    set spot [center [register "u_reg_port.hold_word\[$bit\]"]]
+    set anchor [list [expr {[lindex $anchor 0] + [lindex $spot 0] / 32}] [expr {[lindex $anchor 1] + [lindex $spot 1] / 32}]]
+}
+dict for {name inst} $new_insts {
+    dict set places $name $anchor
+}
+dict for {name flop} $join_insts {
+    dict set places $name [center $flop]
+}
+for {set round 0} {$round < 40} {incr round} {
+    set next {}
+    dict for {name inst} $new_insts {
+        if {[dict exists $join_insts $name]} {
+            dict set next $name [dict get $places $name]
+            continue
+        }
+        set sum_x 0.0
+        set sum_y 0.0
+        set count 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 24} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                set other_inst [$other getInst]
+                if {$other_inst eq $inst} {
+                    continue
+                }
+                set other_name [$other_inst getName]
+                set spot [expr {[dict exists $places $other_name] ? [dict get $places $other_name] : [center $other_inst]}]
+                set sum_x [expr {$sum_x + [lindex $spot 0]}]
+                set sum_y [expr {$sum_y + [lindex $spot 1]}]
+                incr count
+            }
+        }
+        if {$count} {
+            dict set next $name [list [expr {int($sum_x / $count)}] [expr {int($sum_y / $count)}]]
+        } else {
+            dict set next $name [dict get $places $name]
+        }
+    }
+    set places $next
+}
+# CLOCK BUFFERS UNDER THE NEW GATES
+# Each new gate drives its flops through one BUFx8, at their centre, like the
+# leaf buffers of the tree. Driven directly, the 24 flops of an upper count
+# saw a 350 ps clock slew at SS on estimated wires.
+dict for {name inst} [dict filter $new_insts script {name inst} {string match ICG* [[$inst getMaster] getName]}] {
+    set gated [[$inst findITerm GCLK] getNet]
+    set sinks [lsearch -all -inline -not -exact [$gated getITerms] [$inst findITerm GCLK]]
+    set sum_x 0
+    set sum_y 0
+    foreach sink $sinks {
+        lassign [dict get $places [[$sink getInst] getName]] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set buffer_name eco_clkbuf_[string map {. _ \[ _ \] _} $name]
+    set buffer [odb::dbInst_create $block [$database findMaster BUFx8_ASAP7_75t_L] $buffer_name]
+    set leaf [odb::dbNet_create $block ${buffer_name}_net]
+    foreach sink $sinks {
+        attach $sink $leaf
+    }
+    attach [$buffer findITerm A] $gated
+    attach [$buffer findITerm Y] $leaf
+    dict set new_insts $buffer_name $buffer
+    dict set places $buffer_name [list [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]]
+}
+dict for {name inst} $new_insts {
+    lassign [dict get $places $name] x y
+    set master [$inst getMaster]
+    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+}
+
+# LEGALIZATION
+# The cells of release 1.1 are locked, so that only the new ones move.
+set locked {}
+foreach inst [$block getInsts] {
+    if {![dict exists $new_insts [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start_cells $name] && [lrange [dict get $start_cells $name] 1 2] ne [$inst getLocation]} {
+        error "eco: legalization moved $name of release 1.1"
+    }
+}
+
+# NEAREST COPIES OF THE ENDS
+# A register or port that repair buffered is taken from the buffer output
+# nearest the new cell. Copies that feed only scan inputs or enables are left
+# out, since those are hold delay chains. The clock comes from the nearest
+# leaf of the clock tree that already feeds a clock gate.
+proc buffered_copies {net} {
+    set copies {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set current [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        set functional 0
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set master [[[$iterm getInst] getMaster] getName]
+            if {[regexp {^BUF} $master]} {
+                set output [[$iterm getInst] findITerm Y]
+                if {[$output getNet] ne "NULL"} {
+                    lappend queue [$output getNet]
+                }
+            } elseif {[[$iterm getMTerm] getName] ni {SI SE}} {
+                set functional 1
+            }
+        }
+        if {$functional && [llength [$current getBTerms]] == 0} {
+            lappend copies $current
+        }
+    }
+    return $copies
+}
+
+proc driver_place {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [center [$iterm getInst]]
+        }
+    }
+    set bterm [lindex [$net getBTerms] 0]
+    set box [$bterm getBBox]
+    return [list [$box xMin] [$box yMin]]
+}
+
+set gate_leaves {}
+foreach net [$block getNets] {
+    if {![string match clknet_* [$net getName]]} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {[string match ICG* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+            lappend gate_leaves $net
+            break
+        }
+    }
+}
+set copies {}
+foreach end $ends {
+    lassign $end iterm kind reference
+    set root [$iterm getNet]
+    if {$reference eq "clk"} {
+        set candidates $gate_leaves
+    } else {
+        if {![dict exists $copies [$root getName]]} {
+            dict set copies [$root getName] [buffered_copies $root]
+        }
+        set candidates [dict get $copies [$root getName]]
+    }
+    set spot [center [$iterm getInst]]
+    set best $root
+    set best_distance [distance $spot [driver_place $root]]
+    foreach candidate $candidates {
+        set candidate_distance [distance $spot [driver_place $candidate]]
+        if {$candidate_distance < $best_distance} {
+            set best $candidate
+            set best_distance $candidate_distance
+        }
+    }
+    if {$best ne $root} {
+        attach $iterm $best
+    }
+}
+
+# SCAN ENABLES
+set scan_enable [[$block findBTerm scan_en] getNet]
+set enable_copies [list $scan_enable]
+set queue [list $scan_enable]
+while {[llength $queue]} {
+    set current [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$current getITerms] {
+        if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+            set output [[[$iterm getInst] findITerm Y] getNet]
+            lappend enable_copies $output
+            lappend queue $output
+        }
+    }
+}
+set new_flops {}
+dict for {name inst} $new_insts {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        lappend new_flops $inst
+        set spot [center $inst]
+        set best ""
+        foreach candidate $enable_copies {
+            set loads 0
+            foreach iterm [$candidate getITerms] {
+                if {[[$iterm getMTerm] getName] eq "SE"} {
+                    incr loads
+                }
+            }
+            if {$loads == 0} {
+                continue
+            }
+            set candidate_distance [distance $spot [driver_place $candidate]]
+            if {$best eq "" || $candidate_distance < $best_distance} {
+                set best $candidate
+                set best_distance $candidate_distance
+            }
+        }
+        attach [$inst findITerm SE] $best
+    }
+}
+
+# SCAN CHAIN
+# The new flops are stitched as one run, nearest neighbour first, into the
+# hop whose ends lie nearest, on a chain of the core clock that stays within
+# 400 flops.
+proc si_source {flop} {
+    set net [[$flop findITerm SI] getNet]
+    for {set depth 0} {$depth < 40} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            return [list port [[lindex [$net getBTerms] 0] getName]]
+        }
+        set inst [$driver getInst]
+        if {[string match SDFH* [[$inst getMaster] getName]]} {
+            return [list flop $inst]
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    error "eco: no scan source within 40 stages of [$flop getName]"
+}
+
+set next_flop {}
+set chain_flops {}
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $new_insts [$inst getName]]} {
+        lappend chain_flops $inst
+        set source [si_source $inst]
+        dict set previous_of [$inst getName] $source
+        if {[lindex $source 0] eq "flop"} {
+            dict set next_flop [[lindex $source 1] getName] $inst
+        } else {
+            dict set chain_heads [lindex $source 1] $inst
+        }
+    }
+}
+set chain_of {}
+set chain_length {}
+dict for {port head} $chain_heads {
+    set count 0
+    set flop $head
+    while {$flop ne ""} {
+        dict set chain_of [$flop getName] $port
+        incr count
+        set flop [expr {[dict exists $next_flop [$flop getName]] ? [dict get $next_flop [$flop getName]] : ""}]
+    }
+    dict set chain_length $port $count
+}
+set flop_count [llength $new_flops]
+set centroid {0 0}
+foreach flop $new_flops {
+    lassign [center $flop] x y
+    set centroid [list [expr {[lindex $centroid 0] + $x / $flop_count}] [expr {[lindex $centroid 1] + $y / $flop_count}]]
+}
+set best ""
+foreach flop $chain_flops {
+    set source [dict get $previous_of [$flop getName]]
+    if {[lindex $source 0] ne "flop" || ![dict exists $chain_of [$flop getName]]} {
+        continue
+    }
+    set port [dict get $chain_of [$flop getName]]
+    if {[dict get $chain_length $port] + $flop_count > 400} {
+        continue
+    }
+    set clock_net [[$flop findITerm CLK] getNet]
+    set source_clock [[[lindex $source 1] findITerm CLK] getNet]
+    if {[string match *reg_clk* [$clock_net getName]] || [string match *reg_clk* [$source_clock getName]]} {
+        continue
+    }
+    set cost [expr {[distance $centroid [center $flop]] + [distance $centroid [center [lindex $source 1]]]}]
+    if {$best eq "" || $cost < $best_cost} {
+        set best $flop
+        set best_cost $cost
+    }
+}
+if {$best eq ""} {
+    error "eco: no scan hop to take the new flops"
+}
+set order {}
+set remaining $new_flops
+set spot [center [lindex [dict get $previous_of [$best getName]] 1]]
+while {[llength $remaining]} {
+    set nearest ""
+    foreach flop $remaining {
+        set flop_distance [distance $spot [center $flop]]
+        if {$nearest eq "" || $flop_distance < $nearest_distance} {
+            set nearest $flop
+            set nearest_distance $flop_distance
+        }
+    }
+    lappend order $nearest
+    set remaining [lsearch -all -inline -not -exact $remaining $nearest]
+    set spot [center $nearest]
+}
+set hop_net [[$best findITerm SI] getNet]
+foreach flop $order {
+    attach [$flop findITerm SI] $hop_net
+    set hop_net [[$flop findITerm QN] getNet]
+}
+attach [$best findITerm SI] $hop_net
+set chain_successor $best
+set port [dict get $chain_of [$best getName]]
+puts "eco: $flop_count flops stitched ahead of [$best getName] on the chain from $port,\
+    [dict get $chain_length $port] flops before and [expr {[dict get $chain_length $port] + $flop_count}] after"
+
+# TIMING ON ESTIMATED WIRES
+estimate_parasitics -placement
+set join_crossing [crossing_slack]
+puts "eco: crossing slack on estimated wires $join_crossing ps with the join, $base_crossing ps in release 1.1"
+
+# THRESHOLD SWAP ON THE CROSSING
+# The join adds one gate to the crossing. Logic cells on its worst path move
+# to the next faster threshold voltage, RVT to LVT and LVT to SLVT, until the
+# margin of release 1.1 is back. The flavours share footprint and pins, so
+# nothing moves. Flops and clock gates stay, since the list bars SLVT
+# sequential cells.
+set dont_use_names [string trim [read [open $::env(CELL_LIST_DIR)/dont_use.txt]]]
+
+proc faster_master {name} {
+    global dont_use_names database
+    if {[regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC)} $name]} {
+        return ""
+    }
+    if {![regexp {^(.+)_ASAP7_75t_(R|L)$} $name -> stem flavour]} {
+        return ""
+    }
+    set faster [expr {$flavour eq "R" ? "${stem}_ASAP7_75t_L" : "${stem}_ASAP7_75t_SL"}]
+    if {$faster in $dont_use_names || [$database findMaster $faster] eq "NULL"} {
+        return ""
+    }
+    return $faster
+}
+
+set swapped {}
+set crossing $join_crossing
+for {set round 0} {$round < 20 && $crossing < $base_crossing} {incr round} {
+    utl::redirectStringBegin
+    report_checks -path_delay max -scenes slow -through [get_pins -hierarchical u_reg_port.hold_word*/D] \
+        -from [get_clocks reg_clk] -digits 1
+    set text [utl::redirectStringEnd]
+    set count 0
+    foreach line [split $text "\n"] {
+        if {![regexp {\s(\S+)/\S+\s+\((\w+_ASAP7_75t_\w+)\)\s*$} $line -> inst_name master]} {
+            continue
+        }
+        set faster [faster_master $master]
+        if {$faster eq ""} {
+            continue
+        }
+        set inst [sta::sta_to_db_inst [get_cells $inst_name]]
+        $inst swapMaster [$database findMaster $faster]
+        dict set swapped [$inst getName] $faster
+        incr count
+    }
+    if {!$count} {
+        break
+    }
+    set crossing [crossing_slack]
+}
+puts "eco: [dict size $swapped] cells to a faster threshold, crossing slack $crossing ps on estimated wires"
+
+# HOLD ON THE NEW PATHS
+# New short paths get BUFx2 stages ahead of the pin until they hold 10 ps at
+# the fast corner on estimated wires: the D and SI pins of the new flops, the
+# scan input after the new run, and the join inputs, so that the crossing's
+# own input of the join stays as it is.
+set hold_margin 10.0
+set hold_pins [list [$chain_successor findITerm SI]]
+dict for {name inst} $new_insts {
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+        lappend hold_pins [$inst findITerm D] [$inst findITerm SI]
+    } elseif {[dict exists $join_insts $name]} {
+        lappend hold_pins [$inst findITerm A1] [$inst findITerm A2]
+    }
+}
+
+proc pin_slack_min {iterm} {
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    return [get_property $pin slack_min]
+}
+
+set hold_buffers {}
+for {set round 0} {$round < 8} {incr round} {
+    set short {}
+    foreach iterm $hold_pins {
+        set slack [pin_slack_min $iterm]
+        if {$slack ne "INF" && $slack < $hold_margin} {
+            lappend short $iterm
+        }
+    }
+    if {![llength $short]} {
+        break
+    }
+    foreach iterm $short {
+        set name eco_hold_[llength $hold_buffers]
+        set buffer [odb::dbInst_create $block [$database findMaster BUFx2_ASAP7_75t_L] $name]
+        set delayed [odb::dbNet_create $block ${name}_net]
+        attach [$buffer findITerm A] [$iterm getNet]
+        attach [$buffer findITerm Y] $delayed
+        attach $iterm $delayed
+        lassign [center [$iterm getInst]] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        dict set new_insts $name $buffer
+        lappend hold_buffers $name
+    }
+    estimate_parasitics -placement
+}
+set hold_left 0
+foreach iterm $hold_pins {
+    set slack [pin_slack_min $iterm]
+    if {$slack ne "INF" && $slack < $hold_margin} {
+        incr hold_left
+        puts "eco: hold slack [format %.1f $slack] ps at [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+}
+puts "eco: [llength $hold_buffers] hold buffers on the new paths, $hold_left pins under the 10 ps margin"
+
+# LEGALIZATION OF THE HOLD BUFFERS
+set locked {}
+foreach inst [$block getInsts] {
+    if {![dict exists $new_insts [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start_cells $name] && [lrange [dict get $start_cells $name] 1 2] ne [$inst getLocation]} {
+        error "eco: legalization moved $name of release 1.1"
+    }
+}
+estimate_parasitics -placement
+report_summary "eco placed"
+puts "eco: crossing slack [crossing_slack] ps on estimated wires after legalization"
+utl::redirectFileBegin $reports/eco_placed_electrical.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+utl::redirectFileEnd
+
+global_connect
+write_db $eco_dir/5_1_eco_place.odb
+puts "eco: [dict size $new_insts] cells added, [dict size $touched] nets touched, placed in [expr {[clock seconds] - $start_seconds}] s"
