@@ -72,12 +72,14 @@ proc crossing_slack {} {
         -from [get_clocks reg_clk] -format end -group_path_count 1
     set text [utl::redirectStringEnd]
     if {![regexp {(-?[0-9.]+)\s+\((VIOLATED|MET)\)} $text -> slack]} {
+        puts $text
         error "eco: no crossing path into hold_word"
     }
     return $slack
 }
 estimate_parasitics -placement
 set base_crossing [crossing_slack]
+report_summary "eco start estimated"
 puts "eco: crossing slack of release 1.1 on estimated wires $base_crossing ps"
 
 # The fillers are taken out for the new cells and put back where they stay
@@ -85,7 +87,7 @@ puts "eco: crossing slack of release 1.1 on estimated wires $base_crossing ps"
 set fillers {}
 foreach inst [$block getInsts] {
     if {[string match FILLER* [[$inst getMaster] getName]]} {
-        lappend fillers [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation]]
+        lappend fillers [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
     }
 }
 remove_fillers
@@ -260,31 +262,12 @@ dict for {name inst} $new_insts {
     $inst setPlacementStatus PLACED
 }
 
-# LEGALIZATION
-# The cells of release 1.1 are locked, so that only the new ones move.
-set locked {}
-foreach inst [$block getInsts] {
-    if {![dict exists $new_insts [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $start_cells $name] && [lrange [dict get $start_cells $name] 1 2] ne [$inst getLocation]} {
-        error "eco: legalization moved $name of release 1.1"
-    }
-}
-
 # NEAREST COPIES OF THE ENDS
-# A register or port that repair buffered is taken from the buffer output
-# nearest the new cell. Copies that feed only scan inputs or enables are left
-# out, since those are hold delay chains. The clock comes from the nearest
-# leaf of the clock tree that already feeds a clock gate.
+# A register or port that repair buffered is taken from the buffered copy
+# nearest the new loads, through a BUFx2 of its own next to that copy's
+# driver, so that an old net gains one short load and not the new wires.
+# Copies that feed only scan inputs or enables are left out, since those are
+# hold delay chains.
 proc buffered_copies {net} {
     set copies {}
     set queue [list $net]
@@ -324,48 +307,89 @@ proc driver_place {net} {
     return [list [$box xMin] [$box yMin]]
 }
 
+proc place_next_to {inst spot} {
+    set master [$inst getMaster]
+    $inst setLocation [expr {[lindex $spot 0] - [$master getWidth] / 2}] [expr {[lindex $spot 1] - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+}
+
+proc nearest_net {nets spot} {
+    set best ""
+    foreach net $nets {
+        set net_distance [distance $spot [driver_place $net]]
+        if {$best eq "" || $net_distance < $best_distance} {
+            set best $net
+            set best_distance $net_distance
+        }
+    }
+    return $best
+}
+
+set end_groups {}
+foreach end $ends {
+    lassign $end iterm kind reference
+    if {$reference ni {clk scan_en}} {
+        dict lappend end_groups [[$iterm getNet] getName] $iterm
+    }
+}
+set isolation_buffers 0
+dict for {root_name iterms} $end_groups {
+    set root [$block findNet $root_name]
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+        lassign [center [$iterm getInst]] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set spot [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+    set copy [nearest_net [concat [list $root] [buffered_copies $root]] $spot]
+    set name eco_end_buf_$isolation_buffers
+    incr isolation_buffers
+    set buffer [odb::dbInst_create $block [$database findMaster BUFx2_ASAP7_75t_L] $name]
+    set isolated [odb::dbNet_create $block ${name}_net]
+    attach [$buffer findITerm A] $copy
+    attach [$buffer findITerm Y] $isolated
+    foreach iterm $iterms {
+        attach $iterm $isolated
+    }
+    place_next_to $buffer [driver_place $copy]
+    dict set new_insts $name $buffer
+}
+puts "eco: $isolation_buffers ends taken through buffers of their own"
+
+# CLOCKS OF THE NEW GATES
+# Each new gate hangs on the nearest clk tree leaf that already feeds a clock
+# gate, one new gate a leaf, as the other counters' gates do.
 set gate_leaves {}
 foreach net [$block getNets] {
     if {![string match clknet_* [$net getName]]} {
         continue
     }
     foreach iterm [$net getITerms] {
-        if {[string match ICG* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+        if {[string match ICG* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"
+                && ![dict exists $new_insts [[$iterm getInst] getName]]} {
             lappend gate_leaves $net
             break
         }
     }
 }
-set copies {}
 foreach end $ends {
     lassign $end iterm kind reference
-    set root [$iterm getNet]
-    if {$reference eq "clk"} {
-        set candidates $gate_leaves
-    } else {
-        if {![dict exists $copies [$root getName]]} {
-            dict set copies [$root getName] [buffered_copies $root]
-        }
-        set candidates [dict get $copies [$root getName]]
+    if {$reference ne "clk"} {
+        continue
     }
-    set spot [center [$iterm getInst]]
-    set best $root
-    set best_distance [distance $spot [driver_place $root]]
-    foreach candidate $candidates {
-        set candidate_distance [distance $spot [driver_place $candidate]]
-        if {$candidate_distance < $best_distance} {
-            set best $candidate
-            set best_distance $candidate_distance
-        }
-    }
-    if {$best ne $root} {
-        attach $iterm $best
-    }
+    set leaf [nearest_net $gate_leaves [center [$iterm getInst]]]
+    set gate_leaves [lsearch -all -inline -not -exact $gate_leaves $leaf]
+    attach $iterm $leaf
+    puts "eco: [[$iterm getInst] getName] on [$leaf getName]"
 }
 
 # SCAN ENABLES
+# The gates take scan_en from the nearest buffer output that feeds enables.
+# The flops behind each gate take it through a BUFx2 of their own.
 set scan_enable [[$block findBTerm scan_en] getNet]
-set enable_copies [list $scan_enable]
+set enable_copies {}
 set queue [list $scan_enable]
 while {[llength $queue]} {
     set current [lindex $queue 0]
@@ -373,34 +397,67 @@ while {[llength $queue]} {
     foreach iterm [$current getITerms] {
         if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
             set output [[[$iterm getInst] findITerm Y] getNet]
-            lappend enable_copies $output
+            foreach load [$output getITerms] {
+                if {[[$load getMTerm] getName] eq "SE"} {
+                    lappend enable_copies $output
+                    break
+                }
+            }
             lappend queue $output
         }
     }
 }
+foreach end $ends {
+    lassign $end iterm kind reference
+    if {$reference eq "scan_en"} {
+        attach $iterm [nearest_net $enable_copies [center [$iterm getInst]]]
+    }
+}
 set new_flops {}
-dict for {name inst} $new_insts {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
-        lappend new_flops $inst
-        set spot [center $inst]
-        set best ""
-        foreach candidate $enable_copies {
-            set loads 0
-            foreach iterm [$candidate getITerms] {
-                if {[[$iterm getMTerm] getName] eq "SE"} {
-                    incr loads
-                }
-            }
-            if {$loads == 0} {
-                continue
-            }
-            set candidate_distance [distance $spot [driver_place $candidate]]
-            if {$best eq "" || $candidate_distance < $best_distance} {
-                set best $candidate
-                set best_distance $candidate_distance
-            }
+dict for {name inst} [dict filter $new_insts script {name inst} {string match ICG* [[$inst getMaster] getName]}] {
+    set leaf [[dict get $new_insts eco_clkbuf_[string map {. _ \[ _ \] _} $name]] findITerm Y]
+    set flops {}
+    set sum_x 0
+    set sum_y 0
+    foreach sink [[$leaf getNet] getITerms] {
+        if {[$sink isInputSignal]} {
+            lappend flops [$sink getInst]
+            lassign [center [$sink getInst]] x y
+            incr sum_x $x
+            incr sum_y $y
         }
-        attach [$inst findITerm SE] $best
+    }
+    set spot [list [expr {$sum_x / [llength $flops]}] [expr {$sum_y / [llength $flops]}]]
+    set name eco_se_buf_[llength $new_flops]
+    set buffer [odb::dbInst_create $block [$database findMaster BUFx2_ASAP7_75t_L] $name]
+    set enable [odb::dbNet_create $block ${name}_net]
+    attach [$buffer findITerm A] [nearest_net $enable_copies $spot]
+    attach [$buffer findITerm Y] $enable
+    foreach flop $flops {
+        attach [$flop findITerm SE] $enable
+        lappend new_flops $flop
+    }
+    place_next_to $buffer $spot
+    dict set new_insts $name $buffer
+}
+
+# LEGALIZATION
+# The cells of release 1.1 are locked, so that only the new ones move.
+set locked {}
+foreach inst [$block getInsts] {
+    if {![dict exists $new_insts [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start_cells $name] && [lrange [dict get $start_cells $name] 1 2] ne [$inst getLocation]} {
+        error "eco: legalization moved $name of release 1.1"
     }
 }
 
@@ -518,9 +575,9 @@ set join_crossing [crossing_slack]
 puts "eco: crossing slack on estimated wires $join_crossing ps with the join, $base_crossing ps in release 1.1"
 
 # THRESHOLD SWAP ON THE CROSSING
-# The join adds one gate to the crossing. Logic cells on its worst path move
-# to the next faster threshold voltage, RVT to LVT and LVT to SLVT, until the
-# margin of release 1.1 is back. The flavours share footprint and pins, so
+# The join adds one gate to the crossing. The slowest logic cell on its worst
+# path moves to the next faster threshold voltage, RVT to LVT or LVT to SLVT,
+# one at a time, until the margin of release 1.1 is back. The flavours share footprint and pins, so
 # nothing moves. Flops and clock gates stay, since the list bars SLVT
 # sequential cells.
 set dont_use_names [string trim [read [open $::env(CELL_LIST_DIR)/dont_use.txt]]]
@@ -542,28 +599,27 @@ proc faster_master {name} {
 
 set swapped {}
 set crossing $join_crossing
-for {set round 0} {$round < 20 && $crossing < $base_crossing} {incr round} {
+for {set round 0} {$round < 40 && $crossing < $base_crossing} {incr round} {
     utl::redirectStringBegin
     report_checks -path_delay max -scenes slow -through [get_pins -hierarchical u_reg_port.hold_word*/D] \
         -from [get_clocks reg_clk] -digits 1
     set text [utl::redirectStringEnd]
-    set count 0
+    set slowest ""
     foreach line [split $text "\n"] {
-        if {![regexp {\s(\S+)/\S+\s+\((\w+_ASAP7_75t_\w+)\)\s*$} $line -> inst_name master]} {
+        if {![regexp {^\s*([0-9.]+)\s+[0-9.]+\s+[v^]\s+(\S+)/\S+\s+\((\w+_ASAP7_75t_\w+)\)\s*$} $line -> delay inst_name master]} {
             continue
         }
         set faster [faster_master $master]
-        if {$faster eq ""} {
-            continue
+        if {$faster ne "" && ($slowest eq "" || $delay > [lindex $slowest 0])} {
+            set slowest [list $delay $inst_name $faster]
         }
-        set inst [sta::sta_to_db_inst [get_cells $inst_name]]
-        $inst swapMaster [$database findMaster $faster]
-        dict set swapped [$inst getName] $faster
-        incr count
     }
-    if {!$count} {
+    if {$slowest eq ""} {
         break
     }
+    set inst [sta::sta_to_db_inst [get_cells [lindex $slowest 1]]]
+    $inst swapMaster [$database findMaster [lindex $slowest 2]]
+    dict set swapped [$inst getName] [lindex $slowest 2]
     set crossing [crossing_slack]
 }
 puts "eco: [dict size $swapped] cells to a faster threshold, crossing slack $crossing ps on estimated wires"
@@ -644,13 +700,120 @@ foreach inst [$block getInsts] {
         error "eco: legalization moved $name of release 1.1"
     }
 }
+global_connect
+write_db $eco_dir/5_1_eco_place.odb
+
 estimate_parasitics -placement
 report_summary "eco placed"
 puts "eco: crossing slack [crossing_slack] ps on estimated wires after legalization"
 utl::redirectFileBegin $reports/eco_placed_electrical.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 utl::redirectFileEnd
-
-global_connect
-write_db $eco_dir/5_1_eco_place.odb
 puts "eco: [dict size $new_insts] cells added, [dict size $touched] nets touched, placed in [expr {[clock seconds] - $start_seconds}] s"
+
+if {[info exists ::env(ECO_STOP_AT_PLACE)]} {
+    exit
+}
+
+# ROUTES
+# Only the nets whose pins changed lose their wires. The routed nets of
+# release 1.1 keep theirs, and the incremental global router gives guides to
+# the touched nets alone.
+set routed 0
+dict for {name flag} $touched {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        continue
+    }
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    incr routed
+}
+puts "eco: $routed nets to route"
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+set route_start [clock seconds]
+set_thread_count 8
+detailed_route -output_drc $reports/eco_drc.rpt -save_guide_updates -verbose 1
+puts "eco: detailed routing took [expr {([clock seconds] - $route_start) / 60}] min"
+write_db $eco_dir/5_2_eco_route.odb
+
+# FILL
+# Fillers of release 1.1 come back under their own names wherever no new
+# cell stands, and the filler placer fills what is left.
+set occupied {}
+dict for {name inst} $new_insts {
+    set box [$inst getBBox]
+    for {set x [expr {[$box xMin] / 1080}]} {$x <= [$box xMax] / 1080} {incr x} {
+        dict lappend occupied "$x,[$box yMin]" [list [$box xMin] [$box xMax]]
+    }
+}
+set restored 0
+foreach entry $fillers {
+    lassign $entry name master_name x y orient
+    set master [$database findMaster $master_name]
+    set x_max [expr {$x + [$master getWidth]}]
+    set free 1
+    for {set bin [expr {$x / 1080}]} {$bin <= $x_max / 1080 && $free} {incr bin} {
+        if {![dict exists $occupied "$bin,$y"]} {
+            continue
+        }
+        foreach span [dict get $occupied "$bin,$y"] {
+            if {$x < [lindex $span 1] && [lindex $span 0] < $x_max} {
+                set free 0
+            }
+        }
+    }
+    if {$free} {
+        set inst [odb::dbInst_create $block $master $name]
+        $inst setLocation $x $y
+        $inst setOrient $orient
+        $inst setPlacementStatus PLACED
+        incr restored
+    }
+}
+filler_placement -prefix ECO_FILLER_ {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set new_fillers 0
+foreach inst [$block getInsts] {
+    if {[string match ECO_FILLER_* [$inst getName]]} {
+        incr new_fillers
+    }
+}
+puts "eco: $restored of [llength $fillers] fillers restored, $new_fillers new ones"
+global_connect
+check_placement -verbose
+
+write_db $eco_dir/6_final.odb
+write_def $eco_dir/6_final.def
+write_verilog $eco_dir/6_final.v
+write_verilog -include_pwr_gnd $eco_dir/6_final_pg.v
+
+# EXTRACTION AND REPORTS
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $eco_dir/6_final.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $eco_dir/6_final.spef
+}
+
+utl::redirectFileBegin $reports/eco_final_setup.rpt
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1
+utl::redirectFileEnd
+
+utl::redirectFileBegin $reports/eco_final_crossing.rpt
+report_checks -path_delay max -scenes slow -through [get_pins -hierarchical u_reg_port.hold_word*/D] \
+    -from [get_clocks reg_clk] -group_path_count 10 -fields {slew cap fanout} -digits 1
+utl::redirectFileEnd
+
+utl::redirectFileBegin $reports/eco_final_hold.rpt
+report_checks -path_delay min -scenes fast -group_path_count 20 -digits 1
+utl::redirectFileEnd
+
+utl::redirectFileBegin $reports/eco_final_electrical.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+utl::redirectFileEnd
+
+report_port_skew $block
+report_summary "eco final"
+puts "eco: crossing slack [crossing_slack] ps extracted"
+puts "eco: stage took [expr {([clock seconds] - $start_seconds) / 60}] min"
