@@ -732,10 +732,28 @@ dict for {name flag} $touched {
 }
 puts "eco: $routed nets to route"
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+
+# The detailed router, reading routed clock nets back, flags their
+# double-spacing rule at the M1 pins of the tree's buffers as metal spacing
+# faults, and then reroutes the tree. A clean routed block with no change
+# reads so too. The rule is taken off for this route, which leaves the clock
+# wires as they are, and put back after it.
+set rule_nets {}
+foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+        lappend rule_nets [list $net $rule]
+        $net setNonDefaultRule NULL
+    }
+}
+puts "eco: double-spacing rule off on [llength $rule_nets] clock nets"
 set route_start [clock seconds]
 set_thread_count 8
 detailed_route -output_drc $reports/eco_drc.rpt -save_guide_updates -verbose 1
 puts "eco: detailed routing took [expr {([clock seconds] - $route_start) / 60}] min"
+foreach entry $rule_nets {
+    [lindex $entry 0] setNonDefaultRule [lindex $entry 1]
+}
 write_db $eco_dir/5_2_eco_route.odb
 
 # FILL

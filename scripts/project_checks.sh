@@ -2,8 +2,12 @@
 # Runs after the whole sign-off, on the final database and netlist.
 set -uo pipefail
 cd "$(dirname "$0")/.."
-results=build/renamer
-logs=build/project_checks
+# The ECO of release 1.2 runs the same checks on its own database and on
+# the patched copy of the sources.
+results=${CHECK_RESULTS:-build/renamer}
+placed=${CHECK_PLACED:-$results/3_place.odb}
+sources=${CHECK_SOURCES:-.}
+logs=${CHECK_LOGS:-build/project_checks}
 mkdir -p "$logs"
 passed=0
 failed=0
@@ -27,7 +31,7 @@ step() {
 
 # CELLS ON EVERY NETLIST AND THE ROUTED DATABASE
 step cells python3 scripts/cell_list.py check build/cell_list \
-    $results/1_synth.v $results/3_place.odb $results/6_final.v $results/6_final.odb
+    $results/1_synth.v $placed $results/6_final.v $results/6_final.odb
 step slvt python3 scripts/cell_list.py slvt build/cell_list $results/6_final.odb
 
 # OUTLINE, UTILIZATION, MACROS, PINS, LAYERS AND CHAINS
@@ -35,9 +39,9 @@ step floorplan make --no-print-directory check-floorplan CHECK_DB=$results/6_fin
 
 # SIMULATIONS
 step scan bash tests/scan/shift_sim.sh $results/6_final.odb
-step reset_x bash tests/sim/reset_x.sh
-step unit bash tests/unit/run.sh
-step params bash tests/sim/run_params.sh
+step reset_x bash $sources/tests/sim/reset_x.sh
+step unit bash $sources/tests/unit/run.sh
+step params bash $sources/tests/sim/run_params.sh
 
 echo "failed project checks: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"

@@ -23,10 +23,12 @@ clocks, slew, port skew, IR drop, DRC, LVS, equivalence, crossings and the
 gate-level testbench. The instance count stays over the planned figure (see
 Status).
 
-![Routed block](runs/img/final_r15.png)
+[![Routed block](runs/img/final_r15_small.png)](runs/img/final_r15.png)
 
 The picture is the final database of run r15, drawn by flow/route_image.py
-with the routing layers M2 to M7 and no cell outlines: snapshot SRAMs in two
+with the routing layers M2 to M7 and no cell outlines, and reduced to a
+third by scripts/small_image.py (the full-size picture is
+runs/img/final_r15.png): snapshot SRAMs in two
 rows along the north edge, free-list register files against the east edge,
 all data pins on the south edge.
 
@@ -73,9 +75,9 @@ the tag.
 `signoff run signoff/renamer.toml --release` on the final database ended in
 SIGNOFF PASS with 29 checks passed, the two power goals among them
 (runs/excerpts/r15_release.txt). The only listed miss is the instance count
-(signoff/pending). It builds from the tag:
+(signoff/pending). It builds from its commit:
 
-    git checkout v1.1               # commit eed036c
+    git checkout eed036c            # release 1.1, tag v1.1
     make signoff RECORD=--record    # about 5.5 h on 11 threads
 
 The plan is in doc/spec.rst (Clock gating), its review in
@@ -145,9 +147,9 @@ from an empty build folder, and `signoff run signoff/renamer.toml --release`
 on its final database ended in SIGNOFF PASS with 29 checks passed
 (runs/excerpts/r12_release.txt). It drew 88.1 mW on the workload, and its
 figures are in the 1.0 columns above and in runs/r12_release_run.rst. It
-builds from the tag as it did then, with the same tools:
+builds from its commit as it did then, with the same tools:
 
-    git checkout v1.0               # commit f35f040
+    git checkout f35f040            # release 1.0, tag v1.0
     make signoff RECORD=--record    # about 3.5 h on 8 threads
 
 ## Hand-off views
