@@ -27,13 +27,17 @@ make applies to a copy of the sources under ``build/eco/src``.
   holding register's load enable ``hold_load`` carry a ``keep`` attribute, so
   that they survive synthesis as nets.
 
-The patched copy is synthesized with the flow's own synthesis settings. That
-netlist is the ECO's reference (``files.synth``) for the equivalence check.
+The patched copy is synthesized with the flow's own synthesis settings, from
+the project's root. That netlist is the ECO's reference (``files.synth``) for
+the equivalence check.
 
 ECO stage
 ---------
 
-The stage is ``eco/flush_counters.tcl``, on ``build/renamer/6_final.odb``.
+The stage is ``eco/flush_counters.tcl`` on ``build/renamer/6_final.odb``, run
+by ``make eco-stage``. It writes its databases, DEF, netlists and SPEF to
+``build/eco``, and make streams the GDS from its DEF with the platform's own
+set-up, as for release 1.1.
 
 1. ``eco/cone_patch.py`` compares the patched netlist with release 1.1's and
    lists the registers and clock gates that are new (64 flops, 4 gates). It
@@ -51,54 +55,84 @@ The stage is ``eco/flush_counters.tcl``, on ``build/renamer/6_final.odb``.
    logic already gives ``hold_load ? word : hold_word`` and ``word`` is 0 at
    0x89 and 0x8A.
 5. New cells are placed at the mean position of the pins they connect to,
-   iterated 40 times. Nets of more than 24 pins are left out of the mean.
-   Each new clock gate drives its flops through one ``BUFx8`` at their centre.
-6. Legalization runs with every cell of release 1.1 locked. The stage stops
+   iterated 40 times. Nets of more than 24 pins and port nets are left out of
+   the mean. Each new clock gate drives its flops through one ``BUFx8`` at
+   their centre.
+6. Each end in the old logic moves to the nearest buffered copy of its net
+   that feeds functional pins, through a ``BUFx2`` of its own next to that
+   copy's driver. The gates' clock inputs move to the nearest leaf of the
+   register tree that already feeds a clock gate, one new gate a leaf, as the
+   other counters' gates do. The macros' leaves are left out. ``SE`` of each
+   gate goes to the nearest ``scan_en`` buffer that feeds ``SE`` pins, and
+   the flops behind each gate take it through one ``BUFx2``.
+7. Legalization runs with every cell of release 1.1 locked. The stage stops
    if a cell of release 1.1 has moved.
-7. Each end in the old logic moves to the nearest buffered copy of its net
-   that feeds functional pins. The gates' clock inputs move to the nearest
-   ``clk`` tree leaf that already feeds a clock gate, as the other counters'
-   gates do. ``SE`` goes to the nearest ``scan_en`` buffer output that feeds
-   ``SE`` pins.
-8. The 64 flops are stitched, nearest neighbour first, into the scan hop whose
-   two flops lie nearest their centre, on a chain of the core clock that
-   stays within 400 flops.
-9. Timing is checked on estimated wires (``estimate_parasitics -placement``),
-   against release 1.1 on the same estimate. Logic cells on the worst
-   crossing path move to a faster threshold voltage until the crossing has
-   its release 1.1 margin again.
+8. The 64 flops are stitched into the scan hop whose two flops lie nearest
+   their centre, on a chain of the core clock that stays within 400 flops.
+   The flops of one gate stay together, nearest neighbour first, so that few
+   hops cross between branches of different clock arrival.
+9. On estimated wires (``estimate_parasitics -placement``), logic cells on
+   the worst crossing path move to a faster threshold voltage until the
+   crossing has its release 1.1 figure on the same estimate again.
 10. Pins of new short paths (the new flops' ``D`` and ``SI``, the scan input
     after the new run, and the joins' ``A1`` and ``A2``) get ``BUFx2`` stages
-    until they hold 10 ps at the fast corner. The crossing's own input of the
-    join (``B``) is never delayed.
-11. The wires of every net whose pins changed are destroyed, and the
-    incremental global and detailed routers route them.
-12. Fillers come back where they do not overlap a new cell, and the filler
+    until they hold 10 ps at the fast corner on estimates. The crossing's own
+    input of the join (``B``) is never delayed.
+11. The stage stops if more than 1,500 cells were added.
+12. The wires of every net whose pins differ from release 1.1 are destroyed.
+    A net that a change passed through and that ends with its old pins keeps
+    its wires. The incremental global router and then the detailed router
+    route them. The clock nets' double-spacing rule is lifted for the route
+    and put back after it (see Routing).
+13. On the extracted routes, logic cells on setup paths under 3 ps at SS move
+    one flavour faster a round, as flow/eco_vt.tcl does for release 1.1.
+14. Every endpoint under 2 ps of hold at FF gets ``BUFx2`` stages. These are
+    legalized with every other cell locked and routed in a second
+    incremental round, and the block is extracted again.
+15. Fillers of release 1.1 come back where no new cell stands, and the filler
     placer fills the rest.
-13. The database, DEF, netlist, SPEF and GDS are written to ``build/eco``.
+16. The stage stops with an error if the extracted crossing into
+    ``hold_word`` keeps less than 3 ps.
+
+Routing
+-------
+
+The detailed router, run on a routed database with no change at all, reports
+metal spacing faults on M1 at the pins of clock buffers. On a small block of
+the platform four such faults stood in iterations 0 to 2, all on the root
+clock net, and none remained once the nets' non-default rule (double spacing)
+was taken off. The router then reroutes the clock tree to clear them. The
+ECOs of runs r08 and r10 saw 1,525 and 448 faults in their first two
+iterations and then stopped with DRT-1231 in the third. With the rule lifted
+for the route, the clock wires stay as routed, and new wires keep the
+default spacing from them. Should the router still stop with DRT-1231, the
+stage routes the nets of the named cell again from their guides, twice at
+most, and stops if that fails.
 
 Timing plan
 -----------
 
 The crossing from ``cross_address`` into ``hold_word`` has the bound of 1,250
 ps of the specification. In release 1.1 its worst path ends at
-``hold_word[7]`` and had 28.0 ps at SS in sign-off (run r15). The path ends in a
-``NOR3`` and a ``BUFx5`` that drives the long wire to the holding register.
-The new select joins after that buffer, at the flop, so the old select's
-depth is unchanged and the new leg (an address decode and a 2-to-1 select of
-counters) is short beside it. The join's ``B`` input is its fast input. On
-estimated wires, the join took 27.5 ps of the crossing's 73.4 ps, which is
-why the stage then swaps thresholds on that path.
+``hold_word[7]``. The path ends in a ``NOR3`` and a ``BUFx5`` that drives the
+long wire to the holding register. The new select joins after that buffer,
+at the flop, so the old select's depth is unchanged and the new leg (an
+address decode and a 2-to-1 select of counters) is short beside it. The
+join's ``B`` input is its fast input. On estimated wires the join took
+27.5 ps of the crossing's 61 to 73 ps, which is why the stage swaps
+thresholds on that path at placement, and again on the extracted routes.
 
 The new counters' own paths are short: a flop, a carry chain of 8 or 24 bits
 and a clock gate enable, all within a few microns. Their enables come from
 ``flush_q`` and ``flush_full_q`` near the flush pins on the south edge, about
-90 um away, with a full cycle.
+90 um away, with a full cycle. The new flops are clocked one gate and one
+buffer after their leaf, so the first scan hop into them needs hold delay.
 
 Frozen items
 ------------
 
 ``signoff/renamer_eco.toml`` keeps the ports, pin shapes, pin order, outline,
 clock tree and placement of release 1.1. Its exceptions are the ECO's own
-cells on the clock tree (the four gates, their buffers and the 64 flops) and
-the fillers that the new cells replaced.
+cells on the clock tree: the four gates, their buffers and the 64 flops.
+Fillers are physical cells, which neither check counts, and threshold swaps
+keep every place.

@@ -41,18 +41,60 @@ proc register {name} {
     return [dict get $registers $name]
 }
 
-# Every net whose pins change is rerouted, and only those.
+# Every net whose pins change is rerouted, and only those. An old net that
+# passes through a change and ends with the pins it had keeps its wires.
 set touched {}
+set start_pins {}
+set start_nets {}
+foreach net [$block getNets] {
+    dict set start_nets [$net getName] 1
+}
+
+proc pin_names {net} {
+    set names {}
+    foreach iterm [$net getITerms] {
+        lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+        lappend names [$bterm getName]
+    }
+    return [lsort $names]
+}
+
+proc remember {net} {
+    global start_pins start_nets
+    set name [$net getName]
+    if {[dict exists $start_nets $name] && ![dict exists $start_pins $name]} {
+        dict set start_pins $name [pin_names $net]
+    }
+}
 
 proc attach {iterm net} {
     global touched
     set old [$iterm getNet]
     if {$old ne "NULL"} {
+        remember $old
         dict set touched [$old getName] 1
         $iterm disconnect
     }
+    remember $net
     $iterm connect $net
     dict set touched [$net getName] 1
+}
+
+proc changed_nets {} {
+    global touched start_pins block
+    set nets {}
+    dict for {name flag} $touched {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            continue
+        }
+        if {![dict exists $start_pins $name] || [dict get $start_pins $name] ne [pin_names $net]} {
+            lappend nets $net
+        }
+    }
+    return $nets
 }
 
 # START
@@ -66,16 +108,22 @@ foreach inst [$block getInsts] {
 # The crossing from cross_address into hold_word is judged at placement on
 # estimated wires, against its own figure for release 1.1 on the same
 # estimate.
+#
+# After many edits in one session the search once found no path here, where
+# a fresh session found it. The search is then rebuilt and asked again.
 proc crossing_slack {} {
-    utl::redirectStringBegin
-    report_checks -path_delay max -scenes slow -through [get_pins -hierarchical u_reg_port.hold_word*/D] \
-        -from [get_clocks reg_clk] -format end -group_path_count 1
-    set text [utl::redirectStringEnd]
-    if {![regexp {(-?[0-9.]+)\s+\((VIOLATED|MET)\)} $text -> slack]} {
-        puts $text
-        error "eco: no crossing path into hold_word"
+    for {set attempt 0} {$attempt < 2} {incr attempt} {
+        utl::redirectStringBegin
+        report_checks -path_delay max -scenes slow -through [get_pins -hierarchical u_reg_port.hold_word*/D] \
+            -from [get_clocks reg_clk] -format end -group_path_count 1
+        set text [utl::redirectStringEnd]
+        if {[regexp {(-?[0-9.]+)\s+\((VIOLATED|MET)\)} $text -> slack]} {
+            return $slack
+        }
+        sta::network_changed
     }
-    return $slack
+    puts $text
+    error "eco: no crossing path into hold_word"
 }
 estimate_parasitics -placement
 set base_crossing [crossing_slack]
@@ -181,8 +229,8 @@ for {set bit 0} {$bit < 32} {incr bit} {
 
 # FIRST PLACES
 # Each new cell goes to the mean place of the pins that its nets reach,
-# repeated until the places settle. Nets of more than 24 pins pull nothing,
-# and the join cells sit on their flops.
+# repeated until the places settle. Nets of more than 24 pins and port nets
+# pull nothing, and the join cells sit on their flops.
 set places {}
 set anchor {0 0}
 for {set bit 0} {$bit < 32} {incr bit} {
@@ -207,7 +255,8 @@ for {set round 0} {$round < 40} {incr round} {
         set count 0
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 24} {
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 24
+                    || [llength [$net getBTerms]]} {
                 continue
             }
             foreach other [$net getITerms] {
@@ -359,11 +408,12 @@ dict for {root_name iterms} $end_groups {
 puts "eco: $isolation_buffers ends taken through buffers of their own"
 
 # CLOCKS OF THE NEW GATES
-# Each new gate hangs on the nearest clk tree leaf that already feeds a clock
-# gate, one new gate a leaf, as the other counters' gates do.
+# Each new gate hangs on the nearest leaf of the register tree that already
+# feeds a clock gate, one new gate a leaf, as the other counters' gates do.
+# The macros' tree is balanced to the macros and is left out.
 set gate_leaves {}
 foreach net [$block getNets] {
-    if {![string match clknet_* [$net getName]]} {
+    if {![string match clknet_leaf_* [$net getName]]} {
         continue
     }
     foreach iterm [$net getITerms] {
@@ -414,6 +464,7 @@ foreach end $ends {
     }
 }
 set new_flops {}
+set flop_group {}
 dict for {name inst} [dict filter $new_insts script {name inst} {string match ICG* [[$inst getMaster] getName]}] {
     set leaf [[dict get $new_insts eco_clkbuf_[string map {. _ \[ _ \] _} $name]] findITerm Y]
     set flops {}
@@ -436,6 +487,7 @@ dict for {name inst} [dict filter $new_insts script {name inst} {string match IC
     foreach flop $flops {
         attach [$flop findITerm SE] $enable
         lappend new_flops $flop
+        dict set flop_group [$flop getName] $name
     }
     place_next_to $buffer $spot
     dict set new_insts $name $buffer
@@ -542,12 +594,24 @@ foreach flop $chain_flops {
 if {$best eq ""} {
     error "eco: no scan hop to take the new flops"
 }
+# The flops of one gate stay together, so that few hops cross between
+# branches of different clock arrival.
 set order {}
 set remaining $new_flops
 set spot [center [lindex [dict get $previous_of [$best getName]] 1]]
+set group ""
 while {[llength $remaining]} {
-    set nearest ""
+    set pool {}
     foreach flop $remaining {
+        if {[dict get $flop_group [$flop getName]] eq $group} {
+            lappend pool $flop
+        }
+    }
+    if {![llength $pool]} {
+        set pool $remaining
+    }
+    set nearest ""
+    foreach flop $pool {
         set flop_distance [distance $spot [center $flop]]
         if {$nearest eq "" || $flop_distance < $nearest_distance} {
             set nearest $flop
@@ -557,6 +621,7 @@ while {[llength $remaining]} {
     lappend order $nearest
     set remaining [lsearch -all -inline -not -exact $remaining $nearest]
     set spot [center $nearest]
+    set group [dict get $flop_group [$nearest getName]]
 }
 set hop_net [[$best findITerm SI] getNet]
 foreach flop $order {
@@ -709,7 +774,11 @@ puts "eco: crossing slack [crossing_slack] ps on estimated wires after legalizat
 utl::redirectFileBegin $reports/eco_placed_electrical.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 utl::redirectFileEnd
-puts "eco: [dict size $new_insts] cells added, [dict size $touched] nets touched, placed in [expr {[clock seconds] - $start_seconds}] s"
+if {[dict size $new_insts] > 1500} {
+    error "eco: [dict size $new_insts] cells added, over the 1,500 of the goal"
+}
+puts "eco: [dict size $new_insts] cells added, [llength [changed_nets]] nets changed, placed in\
+    [expr {[clock seconds] - $start_seconds}] s"
 
 if {[info exists ::env(ECO_STOP_AT_PLACE)]} {
     exit
@@ -718,43 +787,219 @@ if {[info exists ::env(ECO_STOP_AT_PLACE)]} {
 # ROUTES
 # Only the nets whose pins changed lose their wires. The routed nets of
 # release 1.1 keep theirs, and the incremental global router gives guides to
-# the touched nets alone.
-set routed 0
-dict for {name flag} $touched {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-        continue
-    }
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-    incr routed
-}
-puts "eco: $routed nets to route"
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-
+# the changed nets alone.
+#
 # The detailed router, reading routed clock nets back, flags their
 # double-spacing rule at the M1 pins of the tree's buffers as metal spacing
-# faults, and then reroutes the tree. A clean routed block with no change
-# reads so too. The rule is taken off for this route, which leaves the clock
+# faults and then reroutes the tree. A clean routed block with no change
+# reads so too. The rule is taken off for the route, which leaves the clock
 # wires as they are, and put back after it.
-set rule_nets {}
-foreach net [$block getNets] {
-    set rule [$net getNonDefaultRule]
-    if {$rule ne "NULL"} {
-        lappend rule_nets [list $net $rule]
-        $net setNonDefaultRule NULL
+set rerouted {}
+
+proc route_changes {label} {
+    global block reports touched start_pins start_nets rerouted
+    set nets [changed_nets]
+    foreach net $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        dict set rerouted [$net getName] 1
+    }
+    puts "eco: [llength $nets] nets to route in the $label route"
+    global_route -end_incremental -congestion_report_file $reports/eco_congestion_$label.rpt
+
+    set rule_nets {}
+    foreach net [$block getNets] {
+        set rule [$net getNonDefaultRule]
+        if {$rule ne "NULL"} {
+            lappend rule_nets [list $net $rule]
+            $net setNonDefaultRule NULL
+        }
+    }
+    puts "eco: double-spacing rule off on [llength $rule_nets] clock nets"
+
+    # A pin that loses its access point (DRT-1231) stops the router. Its
+    # cell's nets are routed again from their guides, twice at most.
+    set route_start [clock seconds]
+    for {set attempt 1} {1} {incr attempt} {
+        if {![catch {detailed_route -output_drc $reports/eco_drc_$label.rpt -verbose 1} message]} {
+            break
+        }
+        if {$attempt > 2 || ![regexp {Pin (\S+)/\S+ does not have access point} $message -> inst_name]} {
+            error "eco: detailed routing stopped: $message"
+        }
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            error "eco: detailed routing stopped on $inst_name, which is not in the database"
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                dict set rerouted [$net getName] 1
+            }
+        }
+        puts "eco: DRT-1231 on $inst_name, its nets routed again"
+    }
+    puts "eco: $label detailed routing took [expr {([clock seconds] - $route_start) / 60}] min"
+    foreach entry $rule_nets {
+        [lindex $entry 0] setNonDefaultRule [lindex $entry 1]
+    }
+
+    # The next round judges changes from here.
+    set touched {}
+    set start_pins {}
+    set start_nets {}
+    foreach net [$block getNets] {
+        dict set start_nets [$net getName] 1
     }
 }
-puts "eco: double-spacing rule off on [llength $rule_nets] clock nets"
-set route_start [clock seconds]
-set_thread_count 8
-detailed_route -output_drc $reports/eco_drc.rpt -save_guide_updates -verbose 1
-puts "eco: detailed routing took [expr {([clock seconds] - $route_start) / 60}] min"
-foreach entry $rule_nets {
-    [lindex $entry 0] setNonDefaultRule [lindex $entry 1]
+
+proc extract {} {
+    global platform eco_dir
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $eco_dir/6_final.spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $eco_dir/6_final.spef
+    }
 }
+
+route_changes first
 write_db $eco_dir/5_2_eco_route.odb
+extract
+report_summary "eco routed"
+puts "eco: crossing slack [crossing_slack] ps extracted"
+
+# THRESHOLD SWAP ON THE ROUTED ECO
+# As after release 1.1's own ECO: logic cells on the setup paths under 3 ps
+# at SS move one flavour faster a round, RVT first. Footprint and pins stay,
+# so the routes and the extraction stand.
+set target_ps 3.0
+for {set round 1} {$round <= 12} {incr round} {
+    utl::redirectStringBegin
+    report_checks -path_delay max -scenes slow -group_path_count 20 -digits 1
+    set text [utl::redirectStringEnd]
+    set worst ""
+    set failing {}
+    set cells {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s*Startpoint:} $line]} {
+            set cells {}
+        } elseif {[regexp {\s(\S+)/\S+\s+\((\w+_ASAP7_75t_\w+)\)\s*$} $line -> inst_name master]} {
+            lappend cells [list $inst_name $master]
+        } elseif {[regexp {(-?[0-9.]+)\s+slack\s+\((VIOLATED|MET)\)} $line -> slack]} {
+            if {$worst eq "" || $slack < $worst} {
+                set worst $slack
+            }
+            if {$slack < $target_ps} {
+                lappend failing $cells
+            }
+        }
+    }
+    if {$worst eq ""} {
+        error "eco: no setup slack read from the report"
+    }
+    puts [format "eco: swap round %d, worst setup slack %.1f ps, %d paths under %.1f ps" $round $worst \
+        [llength $failing] $target_ps]
+    if {![llength $failing]} {
+        break
+    }
+    set changed 0
+    foreach flavour {R L} {
+        foreach path $failing {
+            foreach cell $path {
+                lassign $cell inst_name master
+                if {![string match "*_ASAP7_75t_$flavour" $master]} {
+                    continue
+                }
+                set faster [faster_master $master]
+                set inst [sta::sta_to_db_inst [get_cells $inst_name]]
+                if {$faster eq "" || [[$inst getMaster] getName] ne $master} {
+                    continue
+                }
+                $inst swapMaster [$database findMaster $faster]
+                dict set swapped [$inst getName] $faster
+                puts "eco: [$inst getName] from $master to $faster"
+                incr changed
+            }
+        }
+        if {$changed} {
+            break
+        }
+    }
+    if {!$changed} {
+        puts "eco: no faster flavour left on the failing paths"
+        break
+    }
+}
+
+# HOLD ON THE ROUTED ECO
+# Every endpoint under 2 ps at FF gets a BUFx2 ahead of its pin, and the new
+# buffers are routed in a second incremental round.
+proc hold_misses {margin} {
+    utl::redirectStringBegin
+    report_checks -path_delay min -scenes fast -group_path_count 200 -endpoint_path_count 1 -format end
+    set text [utl::redirectStringEnd]
+    set misses {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+(-?[0-9.]+)\s+\((VIOLATED|MET)\)} $line -> inst_name pin slack]} {
+            if {$slack < $margin} {
+                lappend misses [list $inst_name $pin $slack]
+            }
+        }
+    }
+    return $misses
+}
+
+set hold_margin_routed 2.0
+set misses [hold_misses $hold_margin_routed]
+puts "eco: [llength $misses] endpoints under $hold_margin_routed ps of hold at FF after routing"
+if {[llength $misses]} {
+    global_route -start_incremental
+    foreach miss $misses {
+        lassign $miss inst_name pin slack
+        set inst [sta::sta_to_db_inst [get_cells $inst_name]]
+        set iterm [$inst findITerm $pin]
+        set stages [expr {int(ceil(($hold_margin_routed - $slack) / 8.0))}]
+        for {set stage 0} {$stage < $stages} {incr stage} {
+            set name eco_hold_[llength $hold_buffers]
+            set buffer [odb::dbInst_create $block [$database findMaster BUFx2_ASAP7_75t_L] $name]
+            set delayed [odb::dbNet_create $block ${name}_net]
+            attach [$buffer findITerm A] [$iterm getNet]
+            attach [$buffer findITerm Y] $delayed
+            attach $iterm $delayed
+            lassign [center $inst] x y
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            dict set new_insts $name $buffer
+            lappend hold_buffers $name
+        }
+        puts [format "eco: %d hold buffers at %s/%s, %.1f ps" $stages $inst_name $pin $slack]
+    }
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {![string match eco_hold_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $start_cells $name] && [lrange [dict get $start_cells $name] 1 2] ne [$inst getLocation]} {
+            error "eco: legalization moved $name of release 1.1"
+        }
+    }
+    global_connect
+    route_changes second
+    extract
+    set misses [hold_misses 0.0]
+    puts "eco: [llength $misses] endpoints with negative hold at FF after the second route"
+}
+puts "eco: [llength $hold_buffers] hold buffers in all, [dict size $swapped] cells to a faster threshold"
 
 # FILL
 # Fillers of release 1.1 come back under their own names wherever no new
@@ -807,13 +1052,7 @@ write_def $eco_dir/6_final.def
 write_verilog $eco_dir/6_final.v
 write_verilog -include_pwr_gnd $eco_dir/6_final_pg.v
 
-# EXTRACTION AND REPORTS
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $eco_dir/6_final.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $eco_dir/6_final.spef
-}
-
+# REPORTS
 utl::redirectFileBegin $reports/eco_final_setup.rpt
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1
 utl::redirectFileEnd
@@ -833,5 +1072,10 @@ utl::redirectFileEnd
 
 report_port_skew $block
 report_summary "eco final"
-puts "eco: crossing slack [crossing_slack] ps extracted"
+set final_crossing [crossing_slack]
+puts "eco: crossing slack $final_crossing ps extracted"
+puts "eco: [dict size $new_insts] cells added, [dict size $rerouted] nets rerouted"
 puts "eco: stage took [expr {([clock seconds] - $start_seconds) / 60}] min"
+if {$final_crossing < $target_ps} {
+    error "eco: the crossing into hold_word keeps $final_crossing ps, under the $target_ps ps margin"
+}

@@ -68,13 +68,13 @@ value = "clock_power_mw + sequential_power_mw + combinational_power_mw"
 max = 22.6
 
 # RELEASE 1.1 AS THE START
-# The ECO adds the flush counters' flops and gates to the clock tree, and
-# replaces the fillers where its cells are placed.
+# The ECO hangs the flush counters' flops, their clock gates and one buffer
+# under each gate on the register tree.
 [frozen]
 start = "build/renamer/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = []
-reason = "the ECO's own cells and the fillers that make room for them"
+except = ["u_reg_port.g_counter[6].*", "u_reg_port.g_counter[7].*", "eco_clkbuf_*"]
+reason = "the flush counters' 64 flops and 4 clock gates, and the BUFx8 under each gate, are new cells on the register tree"
 
 [[macro]]
 name = "fakeram7_64x28"
