@@ -109,9 +109,10 @@ foreach inst [$block getInsts] {
 # estimated wires, against its own figure for release 1.1 on the same
 # estimate.
 #
-# After many edits in one session the search once found no path here, where
-# a fresh session found it. The search is then rebuilt and asked again.
+# After report_summary the search finds no path here until its arrivals are
+# recomputed, so they are recomputed first.
 proc crossing_slack {} {
+    sta::arrivals_invalid
     for {set attempt 0} {$attempt < 2} {incr attempt} {
         utl::redirectStringBegin
         report_checks -path_delay max -scenes slow -through [get_pins -hierarchical u_reg_port.hold_word*/D] \
@@ -120,7 +121,7 @@ proc crossing_slack {} {
         if {[regexp {(-?[0-9.]+)\s+\((VIOLATED|MET)\)} $text -> slack]} {
             return $slack
         }
-        sta::network_changed
+        sta::arrivals_invalid
     }
     puts $text
     error "eco: no crossing path into hold_word"
@@ -876,6 +877,7 @@ puts "eco: crossing slack [crossing_slack] ps extracted"
 # so the routes and the extraction stand.
 set target_ps 3.0
 for {set round 1} {$round <= 12} {incr round} {
+    sta::arrivals_invalid
     utl::redirectStringBegin
     report_checks -path_delay max -scenes slow -group_path_count 20 -digits 1
     set text [utl::redirectStringEnd]
@@ -937,16 +939,23 @@ for {set round 1} {$round <= 12} {incr round} {
 # Every endpoint under 2 ps at FF gets a BUFx2 ahead of its pin, and the new
 # buffers are routed in a second incremental round.
 proc hold_misses {margin} {
+    sta::arrivals_invalid
     utl::redirectStringBegin
     report_checks -path_delay min -scenes fast -group_path_count 200 -endpoint_path_count 1 -format end
     set text [utl::redirectStringEnd]
     set misses {}
+    set read 0
     foreach line [split $text "\n"] {
         if {[regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+(-?[0-9.]+)\s+\((VIOLATED|MET)\)} $line -> inst_name pin slack]} {
+            incr read
             if {$slack < $margin} {
                 lappend misses [list $inst_name $pin $slack]
             }
         }
+    }
+    if {!$read} {
+        puts $text
+        error "eco: no hold endpoint read from the report"
     }
     return $misses
 }
