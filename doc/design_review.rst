@@ -5,8 +5,12 @@ The plan was reviewed against the requirements by reading and recomputing
 concrete cases. Each fault found is listed with the fix taken into the plan
 and the test or run that covers it. Rows R1 to R11 come from the review of the
 first plan. Rows C1 to C6 come from a second reading of the plan. Rows G1 to
-G3 come from the review of the clock-gating plan of release 1.1. Later faults
-found by our own work get rows after these.
+G3 come from the review of the clock-gating plan of release 1.1. Rows E1 to
+E16 come from the review of the release 1.2 ECO plan (doc/eco.rst), which
+worked each case through on the patched RTL in Verilator and Icarus, on
+single cells in OpenSTA and on release 1.1's synthesized netlist, without
+running the ECO stage. Later faults found by our own work get rows after
+these.
 
 .. list-table::
    :header-rows: 1
@@ -193,3 +197,165 @@ found by our own work get rows after these.
        side.
      - sign-off power (runs r12 and r13; in run r15 the macros' 36.8 mW hold
        7.8 mW of Liberty power and the same 29.0 mW)
+   * - E1
+     - ``[frozen]`` keeps ``clock_tree`` with no exception, although the ECO
+       adds clocked cells. The 64 new flops, the 4 gates and the 4 ``BUFx8``
+       under them fail it as added items. Fillers are physical cells, which
+       neither ``placement`` nor ``cells_added`` counts, and an exception that
+       matches no change fails the check too.
+     - serious
+     - The exceptions name the flops and gates of ``u_reg_port.g_counter[6]``
+       and ``[7]`` and the ``eco_clkbuf_*`` buffers, with that reason. The
+       fillers are not listed.
+     - sign-off ``frozen`` on signoff/renamer_eco.toml
+   * - E2
+     - With the RTL patch alone, bench run ``regport`` stops with ``register
+       0x89 read 30, expected 0``, because it reads 0x89 as an unused
+       address, and the register-port unit bench leaves the two new inputs
+       unconnected. Nothing checks the new counters.
+     - serious
+     - The bench patch gives the model both counters, moves the unused-address
+       reads to 0x8B onward, and adds the reads of the flush, reset and
+       mid-traffic cases to run ``regport`` and to the unit, gate and
+       four-state benches. It fails on release 1.1's RTL (``register 0x89
+       read 0, expected 27``) and on six broken copies of the patched RTL.
+     - bench runs on signoff/renamer_eco.toml (16 of 16), coverage 100% of
+       lines and branches, mutants; CI steps ``eco_bench`` and ``eco_unit``;
+       project checks ``unit``, ``reset_x`` and ``params`` on the patched copy
+   * - E3
+     - The stage reroutes only the touched nets. On this block that stopped
+       three times with DRT-1231 on scan inputs that the ECO had not touched
+       (runs r08 and r10), after iterations that left 1,525 and 448 faults.
+       The fallback of flow/eco.tcl, every wire rerouted, takes about two
+       hours and breaks the goal of 5,000 rerouted nets.
+     - serious
+     - The router reports metal spacing faults on M1 at clock buffers on a
+       clean routed block with no change at all, from the clock nets'
+       double-spacing rule, and these faults cleared once the rule was lifted
+       (doc/eco.rst, Routing). The stage lifts the rule for its routes and
+       puts it back after them. On DRT-1231 it routes the named cell's nets
+       again, twice at most, and then stops.
+     - stage log (faults of iteration 0, DRT-1231); sign-off ``routing`` and
+       goal ``nets_rerouted``
+   * - E4
+     - The crossing is recovered on estimated wires only, and after
+       extraction its slack is printed without a check. At SS the join costs
+       12 to 16 ps on its worst transition and 27 to 31 ps on the falling one
+       (single cells in OpenSTA), and both wires of the crossing are
+       rerouted.
+     - serious
+     - After extraction the stage swaps thresholds on every setup path under
+       3 ps at SS, as flow/eco_vt.tcl does for release 1.1. Footprint and pins
+       stay, so the routes and the extraction stand. The stage stops with an
+       error if the extracted crossing keeps less than 3 ps.
+     - stage report ``eco_final_crossing.rpt``; sign-off setup in ``func`` at
+       SS
+   * - E5
+     - Ends are first joined to their root nets, so the ``clk`` and
+       ``scan_en`` nets and the roots of ``rst``, ``flush_q`` and
+       ``cross_address`` were marked as touched and lost their wires, although
+       their pins end as in release 1.1.
+     - moderate
+     - A net is rerouted only if its pins at the end differ from its pins in
+       release 1.1, or if it is new.
+     - stage log line of nets to route; sign-off goal ``nets_rerouted``
+   * - E6
+     - Hold on the new paths is repaired on placement estimates and only
+       reported after extraction. A new gate and its ``BUFx8`` put the new
+       flops 44 ps after their leaf at FF, so the first scan hop into them
+       needs about 35 ps of delay.
+     - moderate
+     - After extraction every endpoint under 2 ps of hold at FF gets
+       ``BUFx2`` stages, legalized with every other cell locked and routed in
+       a second incremental round.
+     - stage log of hold endpoints after routing; sign-off hold in ``func``
+       and ``shift`` at FF
+   * - E7
+     - ``make signoff`` builds and signs release 1.1 alone. The ECO is signed
+       by a target of its own.
+     - moderate
+     - No change. ``make signoff`` must keep building release 1.1 with its
+       own figures. ``make signoff-eco`` builds release 1.1's base from a
+       clean checkout, then the patched copy, the ECO stage, the views, the
+       ECO's sign-off and the project checks, so one target covers every level
+       of release 1.2.
+     - ``make signoff-eco``
+   * - E8
+     - New nets get no electrical repair. ``hold_load`` now drives the 32
+       ``A1`` pins across the holding register as well.
+     - minor
+     - The stage writes the electrical report of the placed ECO and of the
+       final one. A slew, capacitance or fanout miss there is fixed in the
+       stage before release.
+     - stage reports ``eco_placed_electrical.rpt`` and
+       ``eco_final_electrical.rpt``; sign-off ``electrical``
+   * - E9
+     - The first places are computed while the gates' ``CLK`` and ``SE`` sit
+       on the ``clk`` and ``scan_en`` port nets, which pull the gates toward
+       the pins.
+     - minor
+     - Port nets are left out of the mean.
+     - stage log of the gates' leaves; sign-off clock pin slew
+   * - E10
+     - Scan through the new flops. The 64 flops join one ``clk`` chain of 255
+       or 256 flops, giving 319 or 320 (limit 400). The count is even, so the
+       chain's inversion is unchanged, and the run shares the chain's clock
+       and edge, so no lockup is needed. The gates take ``SE`` from
+       ``scan_en`` copies and pass the clock in shift.
+     - none
+     - The plan survives. The flops of one gate are stitched together, so
+       that few hops cross between branches of different arrival.
+     - project checks ``scan`` and ``floorplan`` on the ECO's database;
+       sign-off hold in ``shift``
+   * - E11
+     - A flush in the cycle of a read. ``hold_load`` is high for one cycle,
+       and the low byte, the upper part and the holding register load at the
+       same edge, so the word is the count before it and never torn. In 3,001
+       reads in Icarus with a branch flush every cycle (468 across a low-byte
+       wrap), each lay between the counts at the request and at the
+       acknowledge.
+     - none
+     - The plan survives.
+     - bench run ``regport`` (flush at 0 to 15 cycles after the request,
+       both values seen); unit bench of the register port; sign-off
+       ``equiv``
+   * - E12
+     - Each reset. In a four-state Icarus run of the patched top with
+       ``flush_valid`` high through both resets, 0x89 and 0x8A read 0 right
+       after the resets, ``reg_rst_n`` alone kept the counts, and ``rst_n``
+       alone cleared them. ``flush_q`` is cleared by the core reset, so a
+       flush during it is never counted.
+     - none
+     - The plan survives. The cases are in the bench patch.
+     - bench run ``regport`` (reads in the first ``reg_clk`` cycle after each
+       reset, core resets in mid-traffic); project check ``reset_x``
+   * - E13
+     - Four-state reset of the new counters. Both gates' enables hold
+       ``rst``, so each gate is open during the reset and every new flop is
+       cleared. ``flush_full_q`` has no reset, but it is read only with the
+       reset ``flush_q`` high.
+     - none
+     - The plan survives.
+     - project check ``reset_x`` with reads of 0x89 and 0x8A
+   * - E14
+     - Cone copy and equivalence. Cones end at old registers by name and pin
+       ``QN``, and every flop of both netlists and of the database has ``QN``
+       only, so no polarity changes. ``keep`` on ``flush_word`` and
+       ``hold_load`` survives synthesis.
+     - none
+     - The plan survives.
+     - sign-off ``equiv`` against the patched netlist; sign-off
+       ``crossings``
+   * - E15
+     - Power and size. Four new gates' clock pins toggle every cycle, about
+       0.1 mW at most against 0.79 mW left under 22.6 mW. The hold step alone
+       could add up to 1,544 cells.
+     - minor
+     - The stage stops above 1,500 added cells.
+     - sign-off goals ``logic_power_mw`` and ``cells_added``
+   * - E16
+     - The plan's steps did not follow the stage's order, and said that the
+       stage writes the GDS, which make streams.
+     - minor
+     - The plan follows the stage and names the GDS rule.
+     - reading of doc/eco.rst against eco/flush_counters.tcl

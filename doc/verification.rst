@@ -114,6 +114,38 @@ output under the stimulus that the interface note allows:
   0 lets the slots load during reset. The reset marks every slot empty, and
   a slot is written again before it is read.
 
+Release 1.2
+-----------
+
+The flush counters of release 1.2 are checked by the bench patch
+(eco/flush_counters_bench.patch), which make applies with the RTL patch to a
+copy under build/eco/src. The run list stays at the 12 runs above, the sign-off
+tool's limit, and the new cases live in run ``regport``:
+
+- The model counts branch and full flushes outside the core reset. Every run
+  ends by reading 0x89 and 0x8A with traffic stopped and compares both counts
+  exactly, and a random read during traffic must return a count the model
+  held between the request and the acknowledge.
+- Each counter is read with one flush of its kind 0 to 15 core cycles after
+  the request. Only the old and the new count pass, and both must be seen.
+- Every address from 0x8B to 0xFF reads 0 while both kinds of flush run.
+- A read raised in the first ``reg_clk`` cycle after a register-port reset
+  returns the kept counts. Two core resets land in mid-traffic with flushes
+  of both kinds at the pins until the block leaves reset. A read in the
+  first cycle after each returns 0, and counting then starts again.
+- The unit benches of the register port and the clock gates cover counters 6
+  and 7, and the four-state reset simulation reads 0x89 and 0x8A as defined
+  zeros.
+
+The patched bench fails on release 1.1's RTL (``register 0x89 read 0,
+expected 27``) and on broken copies of the patched RTL: counters swapped,
+a flush at the end of reset counted, a read off by one, 0x8B aliased to the
+full-flush count, the counts cleared by the register-port reset, and (in the
+four-state simulation) a low byte without reset. On the patched RTL the
+sign-off's bench passes 16 of 16 items, coverage is 100% of lines and
+branches, and the mutant draw keeps the two survivors above. Wrap at 32 bits
+is not reached by the new counters either.
+
 Weaknesses
 ----------
 
