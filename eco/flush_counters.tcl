@@ -305,6 +305,32 @@ dict for {name inst} [dict filter $new_insts script {name inst} {string match IC
     dict set new_insts $buffer_name $buffer
     dict set places $buffer_name [list [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]]
 }
+
+# LOAD ENABLE OF THE JOINS
+# hold_load reaches the 32 joins through one BUFx4 for each half of the
+# holding register, from west to east, to stay within the fanout limit of 24.
+set joins_by_x [lsort -integer -index 1 [lmap name [dict keys $join_insts] {
+    list $name [lindex [dict get $places $name] 0]
+}]]
+for {set half 0} {$half < 2} {incr half} {
+    set name eco_hold_load_buf_$half
+    set buffer [odb::dbInst_create $block [$database findMaster BUFx4_ASAP7_75t_L] $name]
+    set branch [odb::dbNet_create $block ${name}_net]
+    attach [$buffer findITerm A] $hold_load
+    attach [$buffer findITerm Y] $branch
+    set sum_x 0
+    set sum_y 0
+    foreach entry [lrange $joins_by_x [expr {16 * $half}] [expr {16 * $half + 15}]] {
+        set join_name [lindex $entry 0]
+        attach [[dict get $new_insts $join_name] findITerm A1] $branch
+        lassign [dict get $places $join_name] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    dict set new_insts $name $buffer
+    dict set places $name [list [expr {$sum_x / 16}] [expr {$sum_y / 16}]]
+}
+
 dict for {name inst} $new_insts {
     lassign [dict get $places $name] x y
     set master [$inst getMaster]
@@ -375,6 +401,24 @@ proc nearest_net {nets spot} {
     return $best
 }
 
+# Copies that already drive the fanout limit of 24 take no more loads,
+# unless every copy does.
+proc with_room {nets} {
+    set roomy {}
+    foreach net $nets {
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr loads
+            }
+        }
+        if {$loads < 24} {
+            lappend roomy $net
+        }
+    }
+    return [expr {[llength $roomy] ? $roomy : $nets}]
+}
+
 set end_groups {}
 foreach end $ends {
     lassign $end iterm kind reference
@@ -393,7 +437,7 @@ dict for {root_name iterms} $end_groups {
         incr sum_y $y
     }
     set spot [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
-    set copy [nearest_net [concat [list $root] [buffered_copies $root]] $spot]
+    set copy [nearest_net [with_room [concat [list $root] [buffered_copies $root]]] $spot]
     set name eco_end_buf_$isolation_buffers
     incr isolation_buffers
     set buffer [odb::dbInst_create $block [$database findMaster BUFx2_ASAP7_75t_L] $name]
@@ -461,7 +505,7 @@ while {[llength $queue]} {
 foreach end $ends {
     lassign $end iterm kind reference
     if {$reference eq "scan_en"} {
-        attach $iterm [nearest_net $enable_copies [center [$iterm getInst]]]
+        attach $iterm [nearest_net [with_room $enable_copies] [center [$iterm getInst]]]
     }
 }
 set new_flops {}
@@ -483,7 +527,7 @@ dict for {name inst} [dict filter $new_insts script {name inst} {string match IC
     set name eco_se_buf_[llength $new_flops]
     set buffer [odb::dbInst_create $block [$database findMaster BUFx2_ASAP7_75t_L] $name]
     set enable [odb::dbNet_create $block ${name}_net]
-    attach [$buffer findITerm A] [nearest_net $enable_copies $spot]
+    attach [$buffer findITerm A] [nearest_net [with_room $enable_copies] $spot]
     attach [$buffer findITerm Y] $enable
     foreach flop $flops {
         attach [$flop findITerm SE] $enable
