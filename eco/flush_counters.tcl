@@ -126,6 +126,7 @@ proc crossing_slack {} {
     puts $text
     error "eco: no crossing path into hold_word"
 }
+puts "eco: crossing slack of release 1.1 extracted [crossing_slack] ps"
 estimate_parasitics -placement
 set base_crossing [crossing_slack]
 report_summary "eco start estimated"
