@@ -344,8 +344,10 @@ dict for {name inst} $new_insts {
 # nearest the new loads, through a BUFx2 of its own next to that copy's
 # driver, so that an old net gains one short load and not the new wires.
 # Copies that feed only scan inputs or enables are left out, since those are
-# hold delay chains.
+# hold delay chains, and so are the new cells, whose buffers would otherwise
+# count as copies and close a loop through the end's own buffer.
 proc buffered_copies {net} {
+    global new_insts
     set copies {}
     set queue [list $net]
     while {[llength $queue]} {
@@ -357,6 +359,9 @@ proc buffered_copies {net} {
                 continue
             }
             set master [[[$iterm getInst] getMaster] getName]
+            if {[dict exists $new_insts [[$iterm getInst] getName]]} {
+                continue
+            }
             if {[regexp {^BUF} $master]} {
                 set output [[$iterm getInst] findITerm Y]
                 if {[$output getNet] ne "NULL"} {
