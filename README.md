@@ -196,10 +196,11 @@ The test command, which CI runs, is:
     make ci
 
 It runs the lock, design and testbench checks, the coverage check, the
-mutant draw, the unit tests, synthesis and the flow through placement, the
-early sign-off on the placed database, the floorplan checks and the scan
-shift simulation on the placed database. It ends with a line of passed and
-failed steps.
+mutant draw, the unit tests, the patches of release 1.2 on a copy with that
+copy's lock, design and testbench checks and unit tests, synthesis and the
+flow through placement, the early sign-off on the placed database, the
+floorplan checks and the scan shift simulation on the placed database. It
+ends with a line of passed and failed steps.
 
 | Target | What it does |
 |---|---|
@@ -219,6 +220,10 @@ failed steps.
 | `bash scripts/power_estimate.sh DB DIR [TITLE] [SPEF]` | power of a placed, tree or routed database on the workload, by unit, class and Vt |
 | `make check-handoff`, `make check-handoff-faults` | the hand-off check alone, and on damaged copies of the views (`HANDOFF_DIR` names another folder) |
 | `make signoff` | the flow to GDS, the hand-off views, the whole sign-off, then the project checks on the final database (scripts/project_checks.sh); `RECORD=--record` writes runs/signoff.csv |
+| `make eco-src`, `make eco-bench` | release 1.2: the patched copy in build/eco/src, and its lock, design and testbench checks |
+| `make eco-synth`, `make eco-stage` | release 1.2: synthesis of the patched copy, and the ECO stage on release 1.1's final database |
+| `make eco-handoff`, `make eco-signoff`, `make eco-checks` | release 1.2: views in build/eco/handoff/ and their check, the ECO's sign-off, and the project checks on the ECO's database |
+| `make signoff-eco` | release 1.2 from a clean checkout: release 1.1's flow, the patched copy, the ECO stage, the views, the ECO's sign-off and the project checks; `RECORD=--record` writes runs/signoff.csv |
 
 `build/` holds every result and is not kept in the repository. Stages are
 redone when the content of their inputs changes.
@@ -232,3 +237,4 @@ redone when the content of their inputs changes.
 - doc/cell_list.rst: how the yield-approved list is built and checked.
 - doc/verification.rst: the testbench, its runs, results and weaknesses.
 - doc/integration.rst: notes for chip integration.
+- doc/eco.rst: the ECO of release 1.2, its stage, routing and timing plan.
