@@ -33,6 +33,19 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Reports print names without the database's escapes.
+proc db_inst {name} {
+    global block
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$inst eq "NULL"} {
+        error "eco: no cell $name in the database"
+    }
+    return $inst
+}
+
 proc register {name} {
     global registers
     if {![dict exists $registers $name]} {
@@ -733,7 +746,7 @@ for {set round 0} {$round < 40 && $crossing < $base_crossing} {incr round} {
     if {$slowest eq ""} {
         break
     }
-    set inst [sta::sta_to_db_inst [get_cells [lindex $slowest 1]]]
+    set inst [db_inst [lindex $slowest 1]]
     $inst swapMaster [$database findMaster [lindex $slowest 2]]
     dict set swapped [$inst getName] [lindex $slowest 2]
     set crossing [crossing_slack]
@@ -965,7 +978,7 @@ for {set round 1} {$round <= 12} {incr round} {
                     continue
                 }
                 set faster [faster_master $master]
-                set inst [sta::sta_to_db_inst [get_cells $inst_name]]
+                set inst [db_inst $inst_name]
                 if {$faster eq "" || [[$inst getMaster] getName] ne $master} {
                     continue
                 }
@@ -996,7 +1009,7 @@ proc hold_misses {margin} {
     set misses {}
     set read 0
     foreach line [split $text "\n"] {
-        if {[regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+(-?[0-9.]+)\s+\((VIOLATED|MET)\)} $line -> inst_name pin slack]} {
+        if {[regexp {^(\S+)/(\S+)\s+\(\S+\)\s+\S+\s+\S+\s+(-?[0-9.]+)\s+\((VIOLATED|MET)\)} $line -> inst_name pin slack]} {
             incr read
             if {$slack < $margin} {
                 lappend misses [list $inst_name $pin $slack]
@@ -1017,7 +1030,7 @@ if {[llength $misses]} {
     global_route -start_incremental
     foreach miss $misses {
         lassign $miss inst_name pin slack
-        set inst [sta::sta_to_db_inst [get_cells $inst_name]]
+        set inst [db_inst $inst_name]
         set iterm [$inst findITerm $pin]
         set stages [expr {int(ceil(($hold_margin_routed - $slack) / 8.0))}]
         for {set stage 0} {$stage < $stages} {incr stage} {
