@@ -1027,9 +1027,29 @@ set hold_margin_routed 2.0
 set misses [hold_misses $hold_margin_routed]
 puts "eco: [llength $misses] endpoints under $hold_margin_routed ps of hold at FF after routing"
 if {[llength $misses]} {
-    global_route -start_incremental
+    # A miss at a joined holding-register bit comes through the join's A1 or
+    # A2, where the delay goes, so that the crossing's input B and the flop's
+    # D keep their setup time.
+    set sites {}
     foreach miss $misses {
         lassign $miss inst_name pin slack
+        set inst [db_inst $inst_name]
+        set driver [[[$inst findITerm $pin] getNet] getFirstOutput]
+        if {$driver ne "NULL" && [string match eco_join_hold_word_* [[$driver getInst] getName]]} {
+            foreach input {A1 A2} {
+                set join_pin [get_pins [[$driver getInst] getName]/$input]
+                set join_slack [get_property $join_pin slack_min]
+                if {$join_slack ne "INF" && $join_slack < $hold_margin_routed} {
+                    lappend sites [list [[$driver getInst] getName] $input $join_slack]
+                }
+            }
+        } else {
+            lappend sites $miss
+        }
+    }
+    global_route -start_incremental
+    foreach site $sites {
+        lassign $site inst_name pin slack
         set inst [db_inst $inst_name]
         set iterm [$inst findITerm $pin]
         set stages [expr {int(ceil(($hold_margin_routed - $slack) / 8.0))}]
