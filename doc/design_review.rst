@@ -235,8 +235,9 @@ these.
        (doc/eco.rst, Routing). The stage lifts the rule for its routes and
        puts it back after them. On DRT-1231 it routes the named cell's nets
        again, twice at most, and then stops.
-     - stage log (faults of iteration 0, DRT-1231); sign-off ``routing`` and
-       goal ``nets_rerouted``
+     - stage log: in run r16 the router converged from 1,771 faults to 0 in
+       20 minutes with no DRT-1231 stop; sign-off ``routing`` and goal
+       ``nets_rerouted`` (not yet run)
    * - E4
      - The crossing is recovered on estimated wires only, and after
        extraction its slack is printed without a check. At SS the join costs
@@ -267,9 +268,13 @@ these.
      - moderate
      - After extraction every endpoint under 2 ps of hold at FF gets
        ``BUFx2`` stages, legalized with every other cell locked and routed in
-       a second incremental round.
-     - stage log of hold endpoints after routing; sign-off hold in ``func``
-       and ``shift`` at FF
+       a second incremental round. A miss at a joined bit of the holding
+       register is delayed at the join's short input, never at its D. In run
+       r16 the misses were at the holding register (worst -23.6 ps), through
+       the new select, because the new counters' leaves are reached 70 ps
+       before the holding register's at FF.
+     - stage log of hold endpoints after routing (run r16); sign-off hold in
+       ``func`` and ``shift`` at FF (not yet run)
    * - E7
      - ``make signoff`` builds and signs release 1.1 alone. The ECO is signed
        by a target of its own.

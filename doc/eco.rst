@@ -86,9 +86,11 @@ set-up, as for release 1.1.
     and put back after it (see Routing).
 13. On the extracted routes, logic cells on setup paths under 3 ps at SS move
     one flavour faster a round, as flow/eco_vt.tcl does for release 1.1.
-14. Every endpoint under 2 ps of hold at FF gets ``BUFx2`` stages. These are
-    legalized with every other cell locked and routed in a second
-    incremental round, and the block is extracted again.
+14. Every endpoint under 2 ps of hold at FF gets ``BUFx2`` stages. A miss at
+    a joined bit of ``hold_word`` is delayed at the join's short input
+    (``A1`` or ``A2``), never at the flop's D, which carries the crossing.
+    The buffers are legalized with every other cell locked and routed in a
+    second incremental round, and the block is extracted again.
 15. Fillers of release 1.1 come back where no new cell stands, and the filler
     placer fills the rest.
 16. The stage stops with an error if the extracted crossing into
@@ -101,13 +103,14 @@ The detailed router, run on a routed database with no change at all, reports
 metal spacing faults on M1 at the pins of clock buffers. On a small block of
 the platform four such faults stood in iterations 0 to 2, all on the root
 clock net, and none remained once the nets' non-default rule (double spacing)
-was taken off. The router then reroutes the clock tree to clear them. The
-ECOs of runs r08 and r10 saw 1,525 and 448 faults in their first two
-iterations and then stopped with DRT-1231 in the third. With the rule lifted
-for the route, the clock wires stay as routed, and new wires keep the
-default spacing from them. Should the router still stop with DRT-1231, the
-stage routes the nets of the named cell again from their guides, twice at
-most, and stops if that fails.
+was taken off. The ECOs of runs r08 and r10 saw 1,525 and 448 faults in their
+first two iterations and then stopped with DRT-1231 in the third. The stage
+lifts the rule for its routes and puts it back after them, and new wires
+keep the default spacing from the clock wires. In run r16 the router then
+converged to 0 faults in 20 minutes with no DRT-1231 stop. Whether the rule
+caused the stops of r08 and r10 was not tried. Should the router still stop
+with DRT-1231, the stage routes the nets of the named cell again from their
+guides, twice at most, and stops if that fails.
 
 Timing plan
 -----------
@@ -126,7 +129,9 @@ The new counters' own paths are short: a flop, a carry chain of 8 or 24 bits
 and a clock gate enable, all within a few microns. Their enables come from
 ``flush_q`` and ``flush_full_q`` near the flush pins on the south edge, about
 90 um away, with a full cycle. The new flops are clocked one gate and one
-buffer after their leaf, so the first scan hop into them needs hold delay.
+buffer after their leaf, but their leaves are reached about 70 ps before the
+holding register's at FF (run r16), so the new select into the join is a
+short path there and needs hold delay.
 
 Frozen items
 ------------

@@ -323,6 +323,35 @@ Notes on the views:
   ``make check-handoff-faults`` shows it failing on damaged copies of the
   views.
 
+Release 1.2 views
+-----------------
+
+Release 1.2 adds the flush counters at 0x89 and 0x8A as an ECO on release
+1.1's final database (doc/eco.rst). ``make signoff-eco`` writes its views to
+build/eco/handoff/ with the same scripts as release 1.1's, and
+``make eco-handoff`` runs the hand-off check on them. By construction of the
+ECO, against release 1.1:
+
+- renamer.v and renamer_logic.v gain the two counters (64 scan flops and 4
+  clock gates with their logic), a join at each bit of the holding register,
+  and the ECO's buffers. Every other cell keeps its name, master flavour
+  aside, and its place. The ECO's trial added 422 cells before routing.
+- The 64 new flops join the chain from ``scan_in[0]``, which grows from 255
+  to 319 flops. The test program takes the chain order from the netlist, as
+  before.
+- renamer.gds and both SPEF files change where the new cells stand and along
+  the rerouted nets. The rest of the routing is release 1.1's.
+- The ports, pin shapes, pin order and outline are kept by the ECO's
+  ``[frozen]`` check, so renamer.lef and renamer.pins keep their pins and
+  size.
+- The Liberty views and the SDC files are written from the new database.
+  Port arcs and mean arrivals can move by the small changes of the tree's
+  loads.
+
+These views have not been built or compared with release 1.1's yet: run
+r16 ran the ECO stage, and the views and the ECO's sign-off are the next
+step (signoff/pending).
+
 Estimates and unchecked items
 -----------------------------
 

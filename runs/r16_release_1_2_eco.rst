@@ -62,3 +62,43 @@ The trial added 422 cells and changed the pins of 475 nets. The placement
 part of the stage took about 6 minutes. On estimated wires the join took the
 crossing from 61.2 ps to 30.6 ps, three threshold swaps brought it to
 70.5 ps, and legalization left 52.3 ps.
+
+First ECO run
+-------------
+
+``make eco-stage`` on release 1.1's final database placed the same 422 cells
+and changed the pins of 475 nets in 257 s. The crossing on estimated wires
+went from 73.4 ps (release 1.1) to 44.5 ps with the join, to 75.3 ps after
+four threshold swaps and to 54.4 ps after legalization. Release 1.1's own
+extracted figure for it, read at the start, was 27.99 ps, which is the 28.0
+ps of sign-off in r15.
+
+The router took the 475 nets with the clock nets' spacing rule lifted on 396
+clock nets. Its iterations left 1,771, 564, 476, 73, 3, 3 and 0 faults, and it
+took 20 minutes, against 112 minutes for the full reroute of release 1.1's own
+ECO stage. The faults of its first iteration were shorts and end-of-line
+spacing of the new wires against old ones on M2 to M6, not the M1 spacing at
+clock pins that a clean block reads back with the rule in place. No DRT-1231
+stop was seen. On the extracted routes::
+
+    eco routed: setup slack slow -8.65 ps
+    eco routed: hold slack fast -23.56 ps
+    eco: crossing slack -8.65 ps extracted
+    eco: swap round 2, worst setup slack 3.1 ps, 0 paths under 3.0 ps
+    eco: 27 endpoints under 2.0 ps of hold at FF after routing
+
+Nine cells of the crossing path moved from RVT to LVT and brought the worst
+setup slack to +3.1 ps. The hold misses were all at the holding register
+(worst ``hold_word[17]``, -23.6 ps), and the stage put its buffers at the
+flops' D pins, which carry the crossing, so the run was stopped in its second
+route. A path report on the saved routed database showed the short path::
+
+    u_reg_port.g_counter[6].high_q[9]$_SDFF_PN0_/QN (SDFHx1_ASAP7_75t_L)  launch clock 203.3 ps
+    eco_092923/Y (OAI22x1_ASAP7_75t_R)
+    eco_join_hold_word_17/Y (AO21x2_ASAP7_75t_SL)
+    u_reg_port.hold_word[17]$_SDFFCE_PN0P_/D  capture clock 272.5 ps, slack -23.6 ps
+
+The new counters hang on leaves that the tree reaches 70 ps before the
+holding register's, so the new select (join input ``A2``) is short, while the
+join's ``A1`` kept 100 ps and ``B`` 12 ps. The stage now delays a miss at a
+joined bit at the join's short input, and was run again.

@@ -8,6 +8,12 @@ to dispatch over a credit link. Branch snapshots are held in eleven SRAMs and
 the free list in two register files. The block is built for ASAP7 with the
 yield-approved cell list at 800 MHz (SS, 0.63 V, 100 C).
 
+Release 1.2 adds two read-only counters to the register port,
+`branch_flushes` at 0x89 and `full_flushes` at 0x8A, as a functional ECO on
+release 1.1's routed database (doc/eco.rst). Release 1.2 is **not signed
+off**: run r16 built its ECO stage, and its sign-off has not run yet (see
+Release 1.2). Releases 1.1 and 1.0 stay signed off.
+
 Release 1.1 is **signed off**. It keeps the function, ports, clocks, outline,
 pin order and targets of release 1.0, and gates the macros' clocks and the
 registers by entry, which takes the power on the workload from 88.1 mW to
@@ -62,6 +68,34 @@ Every figure comes from run r15 (release 1.1, commit eed036c, tag v1.1). runs/si
 written by `signoff run --record` in that run, holds its sign-off figures,
 and runs/r15_release_1_1.rst says how the run went. Every run is listed in
 runs/runs.rst.
+
+## Release 1.2
+
+Release 1.2 is an ECO on release 1.1: the RTL, testbench, constraints and flow
+of release 1.1 stay as they are, and `make signoff` still builds release 1.1.
+The RTL and testbench changes are the patches eco/flush_counters_rtl.patch
+and eco/flush_counters_bench.patch, which make applies to a copy in
+build/eco/src. The ECO stage (eco/flush_counters.tcl) copies the cones that
+the patch changes from the resynthesized copy into release 1.1's final
+database, places them with every old cell locked, stitches the 64 new flops
+into a scan chain, reroutes only the nets whose pins changed, and fixes the
+last setup and hold misses by threshold swaps and hold buffers. Its own
+sign-off configuration is signoff/renamer_eco.toml, with the same locked
+limits, a `[frozen]` table and the ECO's goals (at most 1,500 cells added,
+5,000 nets rerouted, 75.0 mW, 22.6 mW of logic power).
+
+The whole release builds from a clean checkout with
+
+    make signoff-eco RECORD=--record    # release 1.1's flow, patched copy, ECO stage, views, sign-off, project checks
+
+Its views are written to build/eco/handoff/ by the same scripts as release
+1.1's (see Hand-off views). Run r16 (runs/r16_release_1_2_eco.rst) rebuilt
+release 1.1 from an empty build folder with r15's figures at every stage,
+tried the stage at placement, where sign-off's frozen, equivalence, RTL,
+structure, crossing and gate-level checks and the scan shift passed, and ran
+the ECO stage on the final database. The ECO's sign-off, its views and the
+project checks on its database have not run, and the open item is listed in
+signoff/pending. Release 1.2 has no release commit until they pass.
 
 ## Release 1.1
 
