@@ -102,3 +102,33 @@ The new counters hang on leaves that the tree reaches 70 ps before the
 holding register's, so the new select (join input ``A2``) is short, while the
 join's ``A1`` kept 100 ps and ``B`` 12 ps. The stage now delays a miss at a
 joined bit at the join's short input, and was run again.
+
+Second ECO run
+--------------
+
+The second run repeated the first exactly up to the hold step (422 cells,
+475 nets, 1,771 faults in the router's first iteration, 0 after 19 minutes,
+the same nine swaps to +3.1 ps). Its 27 hold misses were then delayed at
+the joins' ``A2`` inputs (26 joins, worst -23.6 ps) and at one scan input,
+with 70 ``BUFx2`` in all, and 97 nets went to the second incremental route.
+That route's first iteration left 1,868 faults, more than the first route's,
+and the working session ended while it was still converging, so the run was
+stopped there. No final database of the ECO was written, and the ECO's
+sign-off, its views and the project checks on it have not run.
+
+The next run continues with ``make signoff-eco RECORD=--record``. Two things
+are to be read first: why 97 short nets beside the holding register give the
+router 1,868 faults (the ``eco_drc_second.rpt`` of a finished run names
+them), and whether the hold delay for the new select can go into the first
+route instead, by the extracted clock arrivals of the new leaves, so that one
+route serves.
+
+Not checked in this run
+-----------------------
+
+- Everything of the ECO after its second route: fill, final extraction,
+  reports, GDS, the 1.2 views, the ECO's sign-off (frozen and equivalence
+  on the final database, timing, power, DRC, LVS and the rest) and the
+  project checks on the ECO's database.
+- The ECO's figures for cells added and removed, nets rerouted, power and
+  wire length. The trial's 422 cells and 475 changed nets stand until then.

@@ -153,8 +153,19 @@ Runs
      - 0
      - 10,445
      - r15_release_1_1.rst
+   * - r16
+     - release 1.2 ECO on release 1.1's final database: first route of the
+       ECO at 0 faults, stopped in its second route
+     - +3.1
+     - not read
+     - -23.6 (before the ECO's hold buffers)
+     - 0
+     - 0
+     - not read
+     - r16_release_1_2_eco.rst
 
 Slack is at SS (hold at the worse of SS and FF from r05 on), with ideal clocks up to r04,
 5% derates and the specification's uncertainty. Cell area leaves out the macros (1,434 um2).
 The figures of r07, r10, r12 and r15 are the sign-off tool's, on extracted parasitics. Those of
-r14 are the flow's, on extracted parasitics before the ECO.
+r14 are the flow's, on extracted parasitics before the ECO. Those of r16 are the ECO stage's on
+its extracted first route, after its threshold swaps.

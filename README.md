@@ -11,8 +11,8 @@ yield-approved cell list at 800 MHz (SS, 0.63 V, 100 C).
 Release 1.2 adds two read-only counters to the register port,
 `branch_flushes` at 0x89 and `full_flushes` at 0x8A, as a functional ECO on
 release 1.1's routed database (doc/eco.rst). Release 1.2 is **not signed
-off**: run r16 built its ECO stage, and its sign-off has not run yet (see
-Release 1.2). Releases 1.1 and 1.0 stay signed off.
+off**: run r16 ran its ECO stage into the second route, and its sign-off has
+not run yet (see Release 1.2). Releases 1.1 and 1.0 stay signed off.
 
 Release 1.1 is **signed off**. It keeps the function, ports, clocks, outline,
 pin order and targets of release 1.0, and gates the macros' clocks and the
@@ -93,9 +93,12 @@ Its views are written to build/eco/handoff/ by the same scripts as release
 release 1.1 from an empty build folder with r15's figures at every stage,
 tried the stage at placement, where sign-off's frozen, equivalence, RTL,
 structure, crossing and gate-level checks and the scan shift passed, and ran
-the ECO stage on the final database. The ECO's sign-off, its views and the
-project checks on its database have not run, and the open item is listed in
-signoff/pending. Release 1.2 has no release commit until they pass.
+the ECO stage on the final database through its first route (475 nets, 0
+faults after 19 minutes, against 112 minutes for release 1.1's full reroute)
+into its second route, for hold buffers, where the working session ended.
+The ECO's final database, its sign-off, its views and the project checks on
+it have not been made, and the open item is listed in signoff/pending.
+Release 1.2 has no release commit until they pass.
 
 ## Release 1.1
 
