@@ -1120,9 +1120,11 @@ foreach entry $fillers {
         }
     }
     if {$free} {
+        # The orientation goes first, because setOrient moves a placed
+        # cell's origin.
         set inst [odb::dbInst_create $block $master $name]
-        $inst setLocation $x $y
         $inst setOrient $orient
+        $inst setLocation $x $y
         $inst setPlacementStatus PLACED
         incr restored
     }

@@ -111,22 +111,36 @@ The second run repeated the first exactly up to the hold step (422 cells,
 the same nine swaps to +3.1 ps). Its 27 hold misses were then delayed at
 the joins' ``A2`` inputs (26 joins, worst -23.6 ps) and at one scan input,
 with 70 ``BUFx2`` in all, and 97 nets went to the second incremental route.
-That route's first iteration left 1,868 faults, more than the first route's,
-and the working session ended while it was still converging, so the run was
-stopped there. No final database of the ECO was written, and the ECO's
-sign-off, its views and the project checks on it have not run.
+That route's first iteration left 1,868 faults, more than the first
+route's, and it converged to 0 in 20 minutes. On the extracted routes no
+endpoint then had negative hold at FF::
 
-The next run continues with ``make signoff-eco RECORD=--record``. Two things
-are to be read first: why 97 short nets beside the holding register give the
-router 1,868 faults (the ``eco_drc_second.rpt`` of a finished run names
-them), and whether the hold delay for the new select can go into the first
-route instead, by the extracted clock arrivals of the new leaves, so that one
-route serves.
+    eco: second detailed routing took 20 min
+    eco: 0 endpoints with negative hold at FF after the second route
+    eco: 90 hold buffers in all, 13 cells to a faster threshold
+    eco: 297389 of 299694 fillers restored, 297521 new ones
+    [ERROR DPL-0033] detailed placement checks failed.
+
+The stage then stopped in its fill. The restored fillers of release 1.1
+overlapped old cells (``wire20587 (BUFx12f_ASAP7_75t_R) overlaps
+FILLER_375_778``), and the filler placer filled the gaps they left, because
+each restored filler was given its place before its orientation, and
+``setOrient`` moves a placed cell's origin in the flipped rows. The stage now
+sets the orientation first. No final database of the ECO was written, and
+the ECO's sign-off, its views and the project checks on it have not run.
+
+The next run continues with ``make signoff-eco RECORD=--record``, which
+redoes the ECO stage (about 55 minutes: 4 minutes of placement and two
+routes of about 20 minutes each). Two things are to be read first: why 97
+short nets beside the holding register give the router 1,868 faults
+(``eco_drc_second.rpt``), and whether the hold delay for the new select can
+go into the first route, from the extracted clock arrivals of the new
+leaves, so that one route serves.
 
 Not checked in this run
 -----------------------
 
-- Everything of the ECO after its second route: fill, final extraction,
+- Everything of the ECO after its second route: fill, the final database,
   reports, GDS, the 1.2 views, the ECO's sign-off (frozen and equivalence
   on the final database, timing, power, DRC, LVS and the rest) and the
   project checks on the ECO's database.

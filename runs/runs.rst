@@ -154,8 +154,8 @@ Runs
      - 10,445
      - r15_release_1_1.rst
    * - r16
-     - release 1.2 ECO on release 1.1's final database: first route of the
-       ECO at 0 faults, stopped in its second route
+     - release 1.2 ECO on release 1.1's final database: both routes of the
+       ECO at 0 faults, stopped in its fill
      - +3.1
      - not read
      - -23.6 (before the ECO's hold buffers)

@@ -11,8 +11,8 @@ yield-approved cell list at 800 MHz (SS, 0.63 V, 100 C).
 Release 1.2 adds two read-only counters to the register port,
 `branch_flushes` at 0x89 and `full_flushes` at 0x8A, as a functional ECO on
 release 1.1's routed database (doc/eco.rst). Release 1.2 is **not signed
-off**: run r16 ran its ECO stage into the second route, and its sign-off has
-not run yet (see Release 1.2). Releases 1.1 and 1.0 stay signed off.
+off**: run r16 ran its ECO stage through both routes and stopped in its
+fill, and its sign-off has not run yet (see Release 1.2). Releases 1.1 and 1.0 stay signed off.
 
 Release 1.1 is **signed off**. It keeps the function, ports, clocks, outline,
 pin order and targets of release 1.0, and gates the macros' clocks and the
@@ -95,7 +95,8 @@ tried the stage at placement, where sign-off's frozen, equivalence, RTL,
 structure, crossing and gate-level checks and the scan shift passed, and ran
 the ECO stage on the final database through its first route (475 nets, 0
 faults after 19 minutes, against 112 minutes for release 1.1's full reroute)
-into its second route, for hold buffers, where the working session ended.
+and its second route for hold buffers (97 nets, 0 faults, no negative hold
+at FF), and then stopped in its fill on a fault of the stage, now fixed.
 The ECO's final database, its sign-off, its views and the project checks on
 it have not been made, and the open item is listed in signoff/pending.
 Release 1.2 has no release commit until they pass.
