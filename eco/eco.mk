@@ -73,11 +73,22 @@ ECO_VIEW_RUN := set -o pipefail; mkdir -p $(ECO_LOGS); export HANDOFF_DIR=$(ECO_
 	REPORTS_DIR=$(ECO_REPORTS) CELL_LIST_DIR=$(CELL_LIST_DIR) TMPDIR=/tmp openroad -threads $(FLOW_THREADS) \
 	-no_init -no_splash -exit
 
-.PHONY: eco-handoff eco-signoff eco-checks signoff-eco
+.PHONY: eco-handoff eco-compare check-compare-faults eco-signoff eco-checks signoff-eco
 
 eco-handoff: $(ECO_VIEWS)
 	set -o pipefail; HANDOFF_DIR=$(ECO_HANDOFF) DESIGN_DB=$(ECO_DIR)/6_final.odb openroad -threads 1 -no_init -no_splash \
 		-exit scripts/check_handoff.tcl 2>&1 | tee $(ECO_LOGS)/handoff_check.log
+
+# The outline, pins and arcs of the 1.2 views against release 1.1's, and what
+# changed in their values.
+ECO_COMPARE := set -o pipefail; mkdir -p $(ECO_LOGS); python3 scripts/compare_views.py $(HANDOFF_DIR) $(ECO_HANDOFF) 2>&1 \
+	| tee $(ECO_LOGS)/views_compare.log
+
+eco-compare: $(ECO_VIEWS) $(HANDOFF_VIEWS)
+	$(ECO_COMPARE)
+
+check-compare-faults:
+	bash tests/handoff/compare_damaged.sh $(HANDOFF_DIR)
 
 $(ECO_HANDOFF)/renamer.gds: $(ECO_DIR)/6_final.gds
 	mkdir -p $(ECO_HANDOFF); cp $< $@
@@ -110,7 +121,8 @@ $(ECO_HANDOFF)/renamer_func.sdc $(ECO_HANDOFF)/renamer_shift.sdc: $(ECO_HANDOFF)
 
 # SIGN-OFF OF RELEASE 1.2
 # The base of release 1.1 is built first, then the patched copy, the ECO
-# stage and the views. The project checks run even when the sign-off fails.
+# stage and the views of both releases. The view comparison, the sign-off and
+# the project checks each run even when one before them fails.
 ECO_SIGNOFF := signoff run signoff/renamer_eco.toml -j $(JOBS)
 
 eco-signoff: $(ECO_DIR)/6_final.gds eco-handoff
@@ -122,6 +134,6 @@ ECO_CHECKS := CHECK_RESULTS=$(ECO_DIR) CHECK_PLACED=$(ECO_DIR)/5_1_eco_place.odb
 eco-checks:
 	$(ECO_CHECKS)
 
-signoff-eco: gds $(ECO_DIR)/6_final.gds eco-handoff
-	status=0; $(ECO_SIGNOFF) $(RECORD) --out build/signoff/renamer_eco || status=1; \
+signoff-eco: gds $(ECO_DIR)/6_final.gds eco-handoff $(HANDOFF_VIEWS)
+	status=0; ($(ECO_COMPARE)) || status=1; $(ECO_SIGNOFF) $(RECORD) --out build/signoff/renamer_eco || status=1; \
 		$(ECO_CHECKS) || status=1; exit $$status

@@ -6,6 +6,7 @@ set dbu [$block getDbUnitsPerMicron]
 set logic 0
 set area 0.0
 set hold 0
+set eco_hold 0
 set gates 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -21,12 +22,17 @@ foreach inst [$block getInsts] {
     }
     incr logic
     set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    # The flow names its hold buffers hold*, the ECO stage eco_hold_*.
     if {[string match hold* [$inst getName]]} {
         incr hold
+    } elseif {[string match eco_hold_* [$inst getName]]} {
+        incr eco_hold
     }
     if {[string match ICG* [$master getName]]} {
         incr gates
     }
 }
 
-puts [format "figures: %d logic instances, %.1f um2 cell area, %d hold buffers, %d clock gates" $logic $area $hold $gates]
+puts [format "figures: %d logic instances, %.1f um2 cell area, %d hold buffers, %d ECO hold buffers, %d clock gates" \
+    $logic $area $hold $eco_hold $gates]
+
