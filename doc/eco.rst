@@ -91,8 +91,12 @@ set-up, as for release 1.1.
     (``A1`` or ``A2``), never at the flop's D, which carries the crossing.
     The buffers are legalized with every other cell locked and routed in a
     second incremental round, and the block is extracted again.
-15. Fillers of release 1.1 come back where no new cell stands, and the filler
-    placer fills the rest.
+15. The filler placer fills the whole block again, as the flow's final stage
+    does. Its names follow the row and site, so a filler in a gap that the
+    ECO left alone comes back under its old name, master, place and
+    orientation, and the stage counts them. Putting release 1.1's fillers
+    back by hand does not serve: the filler placer ignores fillers already
+    placed and fills over them (DPL-0033 in run r16).
 16. The stage stops with an error if the extracted crossing into
     ``hold_word`` keeps less than 3 ps.
 

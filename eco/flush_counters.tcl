@@ -145,12 +145,13 @@ set base_crossing [crossing_slack]
 report_summary "eco start estimated"
 puts "eco: crossing slack of release 1.1 on estimated wires $base_crossing ps"
 
-# The fillers are taken out for the new cells and put back where they stay
-# free after legalization.
+# The fillers are taken out for the new cells. Their masters, places and
+# orientations are kept by name, to count at the end how many the new fill
+# puts back as they were.
 set fillers {}
 foreach inst [$block getInsts] {
     if {[string match FILLER* [[$inst getMaster] getName]]} {
-        lappend fillers [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+        dict set fillers [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
     }
 }
 remove_fillers
@@ -1087,6 +1088,9 @@ if {[llength $misses]} {
     }
     global_connect
     route_changes second
+    # Saved before the fill, so that a fault after it can be read without
+    # routing again.
+    write_db $eco_dir/5_3_eco_hold.odb
     extract
     set misses [hold_misses 0.0]
     puts "eco: [llength $misses] endpoints with negative hold at FF after the second route"
@@ -1094,50 +1098,26 @@ if {[llength $misses]} {
 puts "eco: [llength $hold_buffers] hold buffers in all, [dict size $swapped] cells to a faster threshold"
 
 # FILL
-# Fillers of release 1.1 come back under their own names wherever no new
-# cell stands, and the filler placer fills what is left.
-set occupied {}
-dict for {name inst} $new_insts {
-    set box [$inst getBBox]
-    for {set x [expr {[$box xMin] / 1080}]} {$x <= [$box xMax] / 1080} {incr x} {
-        dict lappend occupied "$x,[$box yMin]" [list [$box xMin] [$box xMax]]
-    }
-}
-set restored 0
-foreach entry $fillers {
-    lassign $entry name master_name x y orient
-    set master [$database findMaster $master_name]
-    set x_max [expr {$x + [$master getWidth]}]
-    set free 1
-    for {set bin [expr {$x / 1080}]} {$bin <= $x_max / 1080 && $free} {incr bin} {
-        if {![dict exists $occupied "$bin,$y"]} {
-            continue
-        }
-        foreach span [dict get $occupied "$bin,$y"] {
-            if {$x < [lindex $span 1] && [lindex $span 0] < $x_max} {
-                set free 0
-            }
-        }
-    }
-    if {$free} {
-        # The orientation goes first, because setOrient moves a placed
-        # cell's origin.
-        set inst [odb::dbInst_create $block $master $name]
-        $inst setOrient $orient
-        $inst setLocation $x $y
-        $inst setPlacementStatus PLACED
-        incr restored
-    }
-}
-filler_placement -prefix ECO_FILLER_ {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+# The filler placer fills the whole block again, as the flow's final stage
+# does. It ignores fillers already placed, so fillers of release 1.1 put
+# back by hand would be overlapped. Its names follow the row and site, so a
+# filler in an unchanged gap comes back under its old name, master, place and
+# orientation. Sign-off's [frozen] placement does not count fillers.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
     FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-set new_fillers 0
+set filled 0
+set unchanged 0
 foreach inst [$block getInsts] {
-    if {[string match ECO_FILLER_* [$inst getName]]} {
-        incr new_fillers
+    if {[string match FILLER* [[$inst getMaster] getName]]} {
+        incr filled
+        set name [$inst getName]
+        if {[dict exists $fillers $name] && [dict get $fillers $name] eq
+                [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+            incr unchanged
+        }
     }
 }
-puts "eco: $restored of [llength $fillers] fillers restored, $new_fillers new ones"
+puts "eco: $filled fillers, $unchanged of release 1.1's [dict size $fillers] unchanged in name, master, place and orientation"
 global_connect
 check_placement -verbose
 
