@@ -51,9 +51,9 @@ $(ECO_DIR)/cones.tcl: $(ECO_DIR)/1_synth.v $(FLOW_RESULTS)/1_synth.v $(call hash
 eco-stage: $(ECO_DIR)/6_final.odb
 
 $(ECO_DIR)/6_final.odb: $(FLOW_RESULTS)/6_final.odb $(ECO_DIR)/cones.tcl \
-		$(call hashed,$(LATE_STAGE_TCL) eco/flush_counters.tcl flow/route_image.py)
+		$(call hashed,$(LATE_STAGE_TCL) eco/flush_counters.tcl eco/extract.tcl flow/route_image.py)
 	set -o pipefail; mkdir -p $(ECO_LOGS); RESULTS_DIR=$(FLOW_RESULTS) REPORTS_DIR=$(ECO_REPORTS) ECO_DIR=$(ECO_DIR) \
-		CELL_LIST_DIR=$(CELL_LIST_DIR) TMPDIR=/tmp openroad -threads $(FLOW_THREADS) -no_init -no_splash -exit \
+		ECO_THREADS=$(FLOW_THREADS) CELL_LIST_DIR=$(CELL_LIST_DIR) TMPDIR=/tmp openroad -threads $(FLOW_THREADS) -no_init -no_splash -exit \
 		eco/flush_counters.tcl 2>&1 | tee $(ECO_LOGS)/6_eco.log
 	python3 flow/route_image.py $(ECO_DIR)/6_final.def $(ECO_DIR)/6_final.png
 

@@ -920,10 +920,23 @@ proc route_changes {label} {
     }
 }
 
-proc extract {} {
-    global platform eco_dir
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $eco_dir/6_final.spef
+# extract_parasitics re-encodes the wires that it measures, and the new
+# encoding drops the router's patch shapes: in run r17 an ECO database
+# written after it had lost 169,498 of its 170,898 patches, and sign-off
+# found 16,843 V1 enclosure faults and 152 nets with partial parasitics. The
+# flow's own stages write their database before extracting. Here the block
+# is extracted in a session of its own, from a copy of this session's
+# database, and its wires stay as the router left them.
+proc extract {label} {
+    global eco_dir
+    set copy $eco_dir/eco_extract.odb
+    write_db $copy
+    set log $eco_dir/logs/6_eco_extract_$label.log
+    if {[catch {exec env EXTRACT_DB=$copy EXTRACT_SPEF=$eco_dir/6_final.spef openroad -threads $::env(ECO_THREADS) \
+            -no_init -no_splash -exit eco/extract.tcl >& $log} message]} {
+        error "eco: extraction after the $label route failed ($message), see $log"
+    }
+    file delete $copy
     foreach corner {slow fast} {
         read_spef -corner $corner $eco_dir/6_final.spef
     }
@@ -931,7 +944,7 @@ proc extract {} {
 
 route_changes first
 write_db $eco_dir/5_2_eco_route.odb
-extract
+extract first
 report_summary "eco routed"
 puts "eco: crossing slack [crossing_slack] ps extracted"
 
@@ -1091,7 +1104,7 @@ if {[llength $misses]} {
     # Saved before the fill, so that a fault after it can be read without
     # routing again.
     write_db $eco_dir/5_3_eco_hold.odb
-    extract
+    extract second
     set misses [hold_misses 0.0]
     puts "eco: [llength $misses] endpoints with negative hold at FF after the second route"
 }
