@@ -922,7 +922,7 @@ proc route_changes {label} {
 
 # extract_parasitics re-encodes the wires that it measures, and the new
 # encoding drops the router's patch shapes: in run r17 an ECO database
-# written after it had lost 169,498 of its 170,898 patches, and sign-off
+# written after it kept 8 of the 170,898 patches that its routed copy had, and sign-off
 # found 16,843 V1 enclosure faults and 152 nets with partial parasitics. The
 # flow's own stages write their database before extracting. Here the block
 # is extracted in a session of its own, from a copy of this session's

@@ -261,7 +261,8 @@ ends with a line of passed and failed steps.
 | `make eco-src`, `make eco-bench` | release 1.2: the patched copy in build/eco/src, and its lock, design and testbench checks |
 | `make eco-synth`, `make eco-stage` | release 1.2: synthesis of the patched copy, and the ECO stage on release 1.1's final database |
 | `make eco-handoff`, `make eco-signoff`, `make eco-checks` | release 1.2: views in build/eco/handoff/ and their check, the ECO's sign-off, and the project checks on the ECO's database |
-| `make signoff-eco` | release 1.2 from a clean checkout: release 1.1's flow, the patched copy, the ECO stage, the views, the ECO's sign-off and the project checks; `RECORD=--record` writes runs/signoff.csv |
+| `make eco-compare`, `make check-compare-faults` | release 1.2: its views against release 1.1's (scripts/compare_views.py: outline, pins and arcs must be equal, value changes are listed), and that comparison on damaged copies |
+| `make signoff-eco` | release 1.2 from a clean checkout: release 1.1's flow and views, the patched copy, the ECO stage, the views, their comparison with 1.1's, the ECO's sign-off and the project checks; `RECORD=--record` writes runs/signoff.csv |
 
 `build/` holds every result and is not kept in the repository. Stages are
 redone when the content of their inputs changes.
