@@ -1134,6 +1134,51 @@ puts "eco: $filled fillers, $unchanged of release 1.1's [dict size $fillers] unc
 global_connect
 check_placement -verbose
 
+# NAMES AS THE VERILOG READER GIVES THEM
+# The reader keeps a backslash before each bracket of an escaped name, and
+# leaves a net's last bit subscript plain, so release 1.1's
+# u_reg_port.g_counter[5] cells are u_reg_port.g_counter\[5\]... in the
+# database. The cone copy names its cells and nets as the netlist prints
+# them. Parasitics look names up in the database's form (in run r17 sign-off
+# found 152 nets partly annotated, every one at a new cell), so the new
+# objects take it before the database is written.
+proc escaped_name {name keep_subscript} {
+    set subscript {}
+    if {$keep_subscript} {
+        regexp {^(.*)(\[[0-9]+\])$} $name -> name subscript
+    }
+    return "[regsub -all {(^|[^\\])([][])} [regsub -all {(^|[^\\])([][])} $name {\1\\\2}] {\1\\\2}]$subscript"
+}
+proc verilog_names {} {
+    global block start_cells
+    set renamed 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set escaped [escaped_name $name 0]
+        if {$escaped ne $name} {
+            if {[dict exists $start_cells $name]} {
+                error "eco: cell $name of release 1.1 has a name the reader would not give"
+            }
+            if {[$block findInst $escaped] ne "NULL" || ![$inst rename $escaped]} {
+                error "eco: cell $name can't take the name $escaped"
+            }
+            incr renamed
+        }
+    }
+    foreach net [$block getNets] {
+        set name [$net getName]
+        set escaped [escaped_name $name 1]
+        if {$escaped ne $name} {
+            if {[$block findNet $escaped] ne "NULL" || ![$net rename $escaped]} {
+                error "eco: net $name can't take the name $escaped"
+            }
+            incr renamed
+        }
+    }
+    puts "eco: $renamed new cells and nets take the database's escaped names"
+}
+verilog_names
+
 write_db $eco_dir/6_final.odb
 write_def $eco_dir/6_final.def
 write_verilog $eco_dir/6_final.v
