@@ -9,8 +9,8 @@ G3 come from the review of the clock-gating plan of release 1.1. Rows E1 to
 E16 come from the review of the release 1.2 ECO plan (doc/eco.rst), which
 worked each case through on the patched RTL in Verilator and Icarus, on
 single cells in OpenSTA and on release 1.1's synthesized netlist, without
-running the ECO stage. Later faults found by our own work get rows after
-these.
+running the ECO stage. Rows E17 to E19 come from the ECO's runs r16 and
+r17. Later faults found by our own work get rows after these.
 
 .. list-table::
    :header-rows: 1
@@ -235,9 +235,9 @@ these.
        (doc/eco.rst, Routing). The stage lifts the rule for its routes and
        puts it back after them. On DRT-1231 it routes the named cell's nets
        again, twice at most, and then stops.
-     - stage log: in run r16 the router converged from 1,771 faults to 0 in
-       20 minutes with no DRT-1231 stop; sign-off ``routing`` and goal
-       ``nets_rerouted`` (not yet run)
+     - stage log: in runs r16 and r17 the router converged from 1,771 faults
+       to 0 in 18 to 20 minutes with no DRT-1231 stop; sign-off ``routing``
+       and goal ``nets_rerouted`` (1,457 nets, run r17)
    * - E4
      - The crossing is recovered on estimated wires only, and after
        extraction its slack is printed without a check. At SS the join costs
@@ -249,8 +249,10 @@ these.
        3 ps at SS, as flow/eco_vt.tcl does for release 1.1. Footprint and pins
        stay, so the routes and the extraction stand. The stage stops with an
        error if the extracted crossing keeps less than 3 ps.
-     - stage report ``eco_final_crossing.rpt``; sign-off setup in ``func`` at
-       SS
+     - the stage's crossing check (14.26 ps in run r17); sign-off setup in
+       ``func`` and ``shift`` at SS. The stage report
+       ``eco_final_crossing.rpt`` reads ``No paths found`` in run r17 and
+       covers nothing (runs/r17_release_1_2.rst)
    * - E5
      - Ends are first joined to their root nets, so the ``clk`` and
        ``scan_en`` nets and the roots of ``rst``, ``flush_q`` and
@@ -273,8 +275,8 @@ these.
        r16 the misses were at the holding register (worst -23.6 ps), through
        the new select, because the new counters' leaves are reached 70 ps
        before the holding register's at FF.
-     - stage log of hold endpoints after routing (run r16); sign-off hold in
-       ``func`` and ``shift`` at FF (not yet run)
+     - stage log of hold endpoints after routing (runs r16 and r17); sign-off
+       hold in ``func`` and ``shift`` at FF (+5.1 ps, run r17)
    * - E7
      - ``make signoff`` builds and signs release 1.1 alone. The ECO is signed
        by a target of its own.
@@ -364,3 +366,41 @@ these.
      - minor
      - The plan follows the stage and names the GDS rule.
      - reading of doc/eco.rst against eco/flush_counters.tcl
+   * - E17
+     - The stage put release 1.1's fillers back where no new cell stood and
+       then ran the filler placer, which ignores placed fillers and filled
+       over them: DPL-0033 with 297,389 restored fillers overlapped (runs r16
+       and r17).
+     - serious
+     - The stage fills the whole block again, as the flow's final stage
+       does, and counts the fillers that come back unchanged (297,217 of
+       299,694 in run r17). Sign-off's ``frozen`` passed with and without
+       fill on a probe, so fillers are not part of ``placement``.
+     - stage's ``check_placement``; sign-off ``placement``, ``drc`` and
+       ``frozen`` (run r17)
+   * - E18
+     - The stage ran ``extract_parasitics`` in its own session after each
+       route and wrote its database at the end. Extraction re-encodes the
+       wires and dropped 170,890 of the router's 170,898 patches: sign-off
+       found 39,369 router rule faults, 16,843 V1 enclosure faults in its
+       sampled windows, 5 wires missing from the GDS and 59,928 nets
+       rerouted (run r17, second attempt).
+     - serious
+     - Extraction runs in an OpenROAD session of its own on a copy of the
+       database (eco/extract.tcl), and the stage reads its SPEF.
+     - sign-off ``routing``, ``drc``, ``lvs`` and goal ``nets_rerouted`` (run
+       r17, third attempt: 0 faults, 1,457 nets)
+   * - E19
+     - The new cells and nets had the netlist's plain names
+       (``u_reg_port.g_counter[7]...``), where the Verilog reader gave
+       release 1.1's the escaped form (``u_reg_port.g_counter\[5\]...``).
+       The SPEF's names then did not find them: 152 nets partly annotated,
+       and power and IR drop could not read the parasitics (run r17, second
+       attempt).
+     - serious
+     - The stage gives its new cells and nets the escaped form before it
+       writes the database, and stops if a cell of release 1.1 would be
+       renamed. The ``[frozen]`` exceptions match both forms, as a probe
+       showed.
+     - sign-off ``parasitics``, ``power``, ``ir`` and ``frozen`` (run r17,
+       third attempt)

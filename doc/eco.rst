@@ -84,8 +84,17 @@ set-up, as for release 1.1.
     its wires. The incremental global router and then the detailed router
     route them. The clock nets' double-spacing rule is lifted for the route
     and put back after it (see Routing).
-13. On the extracted routes, logic cells on setup paths under 3 ps at SS move
-    one flavour faster a round, as flow/eco_vt.tcl does for release 1.1.
+13. The routed block is extracted in an OpenROAD session of its own
+    (eco/extract.tcl), from a copy of the stage's database, and the stage
+    reads the SPEF. ``extract_parasitics`` re-encodes the wires that it
+    measures and drops the router's patch shapes: in run r17 a final
+    database written after it in the stage's own session kept 8 of 170,898
+    patches, and sign-off read 39,369 router rule faults, 16,843 V1
+    enclosure faults in its sampled windows and 59,928 nets as rerouted.
+    The flow's own stages write their database before they extract, for
+    the same reason. On the extracted routes, logic cells on setup paths
+    under 3 ps at SS move one flavour faster a round, as flow/eco_vt.tcl
+    does for release 1.1.
 14. Every endpoint under 2 ps of hold at FF gets ``BUFx2`` stages. A miss at
     a joined bit of ``hold_word`` is delayed at the join's short input
     (``A1`` or ``A2``), never at the flop's D, which carries the crossing.
@@ -97,7 +106,14 @@ set-up, as for release 1.1.
     orientation, and the stage counts them. Putting release 1.1's fillers
     back by hand does not serve: the filler placer ignores fillers already
     placed and fills over them (DPL-0033 in run r16).
-16. The stage stops with an error if the extracted crossing into
+16. The new cells and nets take the names that the Verilog reader gives:
+    a backslash before each bracket of an escaped name, with a net's last
+    bit subscript left plain, as release 1.1's ``u_reg_port.g_counter\[5\]``
+    cells have them. Parasitics are looked up in that form, and with the
+    netlist's plain names sign-off found 152 nets partly annotated in run
+    r17, every one at a new cell. The stage stops if a cell of release 1.1
+    would be renamed.
+17. The stage stops with an error if the extracted crossing into
     ``hold_word`` keeps less than 3 ps.
 
 Routing

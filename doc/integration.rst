@@ -328,29 +328,42 @@ Release 1.2 views
 
 Release 1.2 adds the flush counters at 0x89 and 0x8A as an ECO on release
 1.1's final database (doc/eco.rst). ``make signoff-eco`` writes its views to
-build/eco/handoff/ with the same scripts as release 1.1's, and
-``make eco-handoff`` runs the hand-off check on them. By construction of the
-ECO, against release 1.1:
+build/eco/handoff/ with the same scripts and file names as release 1.1's,
+runs the hand-off check on them, and compares them with release 1.1's views
+in build/handoff/ (scripts/compare_views.py; ``make eco-compare`` alone, and
+``make check-compare-faults`` shows it failing on five damaged copies). In
+run r17 the hand-off check passed, and the comparison found:
 
+- renamer.lef and renamer.pins: outline, pins, pin shapes and obstructions
+  equal to release 1.1's. A top placed against the 1.1 abstract needs no
+  change.
+- renamer_ss.lib and renamer_ff.lib: the same 1,130 pins and the same arcs.
+  3,615 of 4,510 tables at SS and 3,618 at FF changed in value. The largest
+  changes at SS are +24.8 ps in the ``clk`` insertion delay (max clock tree
+  path 442.9 to 467.7 ps, min 347.2 to 355.4 ps), +17.6 ps in a clock to
+  output arc (``dsp_snap_id[4]``) and 10.1 ps in a scan input's setup and
+  hold (``scan_in[19]``); at FF they are at most 10.6 ps. The area is
+  11,789.3 um2, against 11,726.3. A top that was timed against release 1.1's
+  views is timed again against these.
+- The SDC files: the same constraints, with the mean arrivals moved. At SS
+  the mean ``clk`` arrival at the registers is 385.4 ps (376.6 in release
+  1.1), so each port budget written as budget plus mean arrival moves by
+  8.8 ps; ``reg_clk``'s mean is 64.1 ps (60.4).
 - renamer.v and renamer_logic.v gain the two counters (64 scan flops and 4
-  clock gates with their logic), a join at each bit of the holding register,
-  and the ECO's buffers. Every other cell keeps its name, master flavour
-  aside, and its place. The ECO's trial added 422 cells before routing.
-- The 64 new flops join the chain from ``scan_in[0]``, which grows from 255
-  to 319 flops. The test program takes the chain order from the netlist, as
-  before.
+  clock gates, each gate with one ``BUFx8``), a join (``AO21x2``) at each
+  bit of the holding register, 90 hold buffers and the cones' logic: 492
+  cells in all. Every other cell keeps its name and place; 13 changed
+  threshold flavour. The new cells' names are escaped as the Verilog
+  reader gives them.
+- Scan: the 64 new flops join the chain from ``scan_in[0]``, which grows from
+  255 to 319 flops. The test program takes the chain order from the
+  netlist, as before. The stage stitched the new flops into that chain
+  alone; the other chains' order was not compared with release 1.1's.
 - renamer.gds and both SPEF files change where the new cells stand and along
-  the rerouted nets. The rest of the routing is release 1.1's.
-- The ports, pin shapes, pin order and outline are kept by the ECO's
-  ``[frozen]`` check, so renamer.lef and renamer.pins keep their pins and
-  size.
-- The Liberty views and the SDC files are written from the new database.
-  Port arcs and mean arrivals can move by the small changes of the tree's
-  loads.
-
-These views have not been built or compared with release 1.1's yet: run
-r16 ran the ECO stage, and the views and the ECO's sign-off are the next
-step (signoff/pending).
+  1,457 rerouted nets (1.5% of the signal nets); the rest of the routing is
+  release 1.1's.
+- Register map: doc/interface.rst gives 0x89 and 0x8A, which read 0 in
+  releases 1.0 and 1.1. No port, latency or rate changed.
 
 Estimates and unchecked items
 -----------------------------

@@ -146,6 +146,15 @@ sign-off's bench passes 16 of 16 items, coverage is 100% of lines and
 branches, and the mutant draw keeps the two survivors above. Wrap at 32 bits
 is not reached by the new counters either.
 
+In run r17 the ECO's sign-off (signoff/renamer_eco.toml) ran the same 12
+runs on the patched RTL, on the resynthesized netlist and on the ECO's final
+netlist: bench 16 of 16, gatesim 24 of 24, coverage 100% of lines and
+branches, mutants 29 of 30 and 19 of 20 with the same two free-list
+survivors. The project checks ran the unit benches, the parameter runs and
+the four-state reset simulation on the patched copy, and the scan shift
+simulation through all 24 chains of the ECO's database, the 319-flop chain
+with the new flops among them; all passed.
+
 Weaknesses
 ----------
 

@@ -163,9 +163,20 @@ Runs
      - 0
      - not read
      - r16_release_1_2_eco.rst
+   * - r17
+     - release 1.2: ECO stage, views and the ECO's sign-off, SIGNOFF PASS
+       with its four goals after two attempts that the stage's faults
+       stopped
+     - +3.1
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 10,508
+     - r17_release_1_2.rst
 
 Slack is at SS (hold at the worse of SS and FF from r05 on), with ideal clocks up to r04,
 5% derates and the specification's uncertainty. Cell area leaves out the macros (1,434 um2).
-The figures of r07, r10, r12 and r15 are the sign-off tool's, on extracted parasitics. Those of
+The figures of r07, r10, r12, r15 and r17 are the sign-off tool's, on extracted parasitics. Those of
 r14 are the flow's, on extracted parasitics before the ECO. Those of r16 are the ECO stage's on
 its extracted first route, after its threshold swaps.

@@ -22,10 +22,11 @@ foreach inst [$block getInsts] {
     }
     incr logic
     set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-    # The flow names its hold buffers hold*, the ECO stage eco_hold_*.
+    # The flow names its hold buffers hold*, the ECO stage eco_hold_*; its
+    # eco_hold_load_buf_* drive the holding register's load enable.
     if {[string match hold* [$inst getName]]} {
         incr hold
-    } elseif {[string match eco_hold_* [$inst getName]]} {
+    } elseif {[string match eco_hold_* [$inst getName]] && ![string match eco_hold_load_buf_* [$inst getName]]} {
         incr eco_hold
     }
     if {[string match ICG* [$master getName]]} {

@@ -87,9 +87,11 @@ def cell_class(name, master):
         return "register"
     if master.startswith(("TAPCELL", "FILLER", "DECAP")) or name.startswith("PHY"):
         return "physical"
-    if name.startswith(("clkbuf", "clkload", "delaybuf", "cts")):
+    # The release 1.2 ECO names its tree buffers eco_clkbuf_* and its hold
+    # buffers eco_hold_*; its eco_hold_load_buf_* drive a load enable.
+    if name.startswith(("clkbuf", "clkload", "delaybuf", "cts", "eco_clkbuf")):
         return "clock tree"
-    if name.startswith("hold"):
+    if name.startswith(("hold", "eco_hold")) and not name.startswith("eco_hold_load_buf"):
         return "hold buffer"
     if name.startswith(("input", "output")):
         return "port buffer"

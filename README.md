@@ -8,98 +8,111 @@ to dispatch over a credit link. Branch snapshots are held in eleven SRAMs and
 the free list in two register files. The block is built for ASAP7 with the
 yield-approved cell list at 800 MHz (SS, 0.63 V, 100 C).
 
-Release 1.2 adds two read-only counters to the register port,
-`branch_flushes` at 0x89 and `full_flushes` at 0x8A, as a functional ECO on
-release 1.1's routed database (doc/eco.rst). Release 1.2 is **not signed
-off**: run r16 ran its ECO stage through both routes and stopped in its
-fill, and its sign-off has not run yet (see Release 1.2). Releases 1.1 and 1.0 stay signed off.
+Release 1.2 is **signed off**. It adds two read-only counters to the
+register port, `branch_flushes` at 0x89 and `full_flushes` at 0x8A, as a
+functional ECO on release 1.1's routed database (doc/eco.rst), and keeps the
+ports, pins, pin order, outline, clock tree and placement of release 1.1.
+Run r17 ended in SIGNOFF PASS with 29 checks passed and the ECO's four goals
+met: 492 cells added, 1,457 nets rerouted, 57.5 mW on the workload and
+21.0 mW of clock, register and logic power (runs/r17_release_1_2.rst). The
+project checks passed on the ECO's database. Releases 1.1 and 1.0 stay
+signed off, and `make signoff` still builds release 1.1.
 
-Release 1.1 is **signed off**. It keeps the function, ports, clocks, outline,
-pin order and targets of release 1.0, and gates the macros' clocks and the
-registers by entry, which takes the power on the workload from 88.1 mW to
-58.7 mW and the clock, register and logic power from 25.1 mW to
-21.8 mW. Release 1.0 stays signed off and builds from its tag (see
-Release 1.0).
+Release 1.1 keeps the function, ports, clocks, outline, pin order and targets
+of release 1.0, and gates the macros' clocks and the registers by entry,
+which takes the power on the workload from 88.1 mW to 58.7 mW and the clock,
+register and logic power from 25.1 mW to 21.8 mW.
 
-Run r15 built release 1.1 from an empty build folder with
-`make signoff RECORD=--record`, and ended in SIGNOFF PASS with both power
-goals and the project checks passing (runs/r15_release_1_1.rst). Setup, hold
-and the other slack checks pass in both modes at SS, TT and FF, with routing,
-clocks, slew, port skew, IR drop, DRC, LVS, equivalence, crossings and the
-gate-level testbench. The instance count stays over the planned figure (see
-Status).
+Setup, hold and the other slack checks pass in both modes at SS, TT and FF
+in both later releases, with routing, clocks, slew, port skew, IR drop, DRC,
+LVS, equivalence, crossings and the gate-level testbench. The instance count
+stays over the planned figure (see Status).
 
-[![Routed block](runs/img/final_r15_small.png)](runs/img/final_r15.png)
+[![Routed block](runs/img/final_r17_small.png)](runs/img/final_r17.png)
 
-The picture is the final database of run r15, drawn by flow/route_image.py
-with the routing layers M2 to M7 and no cell outlines, and reduced to a
-third by scripts/small_image.py (the full-size picture is
-runs/img/final_r15.png): snapshot SRAMs in two
-rows along the north edge, free-list register files against the east edge,
-all data pins on the south edge.
+The picture is the final database of release 1.2 (run r17), drawn by
+flow/route_image.py with the routing layers M2 to M7 and no cell outlines,
+and reduced to a third by scripts/small_image.py (the full-size picture is
+runs/img/final_r17.png; release 1.1's is runs/img/final_r15.png): snapshot
+SRAMs in two rows along the north edge, free-list register files against the
+east edge, all data pins on the south edge. The ECO's cells lie by the
+register port and are not told apart at this scale.
 
 ## Targets
 
-| Target | Limit | Measured | Run |
+| Target | Limit | 1.2 (r17 sign-off) | 1.1 (r15 sign-off) |
 |---|---|---|---|
-| Setup slack, `func` and `shift`, SS, TT and FF | not negative | +3.2 ps (`func`, SS) | r15 sign-off |
-| Hold slack, `func` and `shift`, SS, TT and FF | not negative | +6.9 ps (FF) | r15 sign-off |
-| Port skew from the mean | 62.5 ps | 31.0 ps (SS) | r15 sign-off |
-| Clock slew at TT | at most 60 ps | 37.9 ps, none over | r15 sign-off |
-| Slew at SS | at most 320 ps | none over, worst 301.3 ps | r15 sign-off |
-| Routing | no fault | none | r15 sign-off |
-| Static IR drop | 2% per rail | 0.62% VSS, 0.69% VDD | r15 sign-off |
-| DRC, LVS | no fault | pass (LVS traces metal to pins, the kit has no LVS deck) | r15 sign-off |
-| Power on the workload, TT (goal of 1.1) | at most 75.0 mW | 58.7 mW (macros as their Liberty states plus the specification's 29.0 mW, so an estimate) | r15 sign-off |
-| Clock, register and logic power, TT (goal of 1.1) | at most 22.6 mW | 21.8 mW | r15 sign-off |
-| Throughput (`groups_per_kcycle`) | at least 1000 | 1000 | r15 sign-off, bench `workload` |
-| Latency, decode pins to dispatch pins | at most 5 cycles | 5 | r15 sign-off, bench `workload` |
-| Flush to first renamed group | at most 4 cycles | 4 (3 for a branch flush) | r15 sign-off, bench `workload` |
-| Coverage, lines and branches | at least 90% | 100% | r15 sign-off |
-| Instances | about 50,000 | 93,192 placed, 88,104 synthesized (open; corrected planned size in doc/spec.rst) | r15 |
-| Outline | fixed at RTL freeze | 205.2 x 102.6 um die, 203.04 x 101.52 um core | r15 sign-off |
-| Starting utilization | 53% | 52.8% at floorplan, 58.0% final | r15 |
-| SLVT share | at most 28% | 8.9% of logic instances | r15 |
-| Cell list | no banned cell | none in any netlist or in the final database with fill | r15 |
-| Scan chains | at most 400 flops | 24 chains, longest 256, shift simulation passes | r15 |
-| Flush refill read | not negative | +15.0 ps at SS on the final database | r15 |
+| Setup slack, `func` and `shift`, SS, TT and FF | not negative | +3.1 ps (`func`, SS) | +3.2 ps |
+| Hold slack, `func` and `shift`, SS, TT and FF | not negative | +5.1 ps (FF) | +6.9 ps |
+| Port skew from the mean | 62.5 ps | 27.9 ps (SS) | 31.0 ps |
+| Clock slew at TT | at most 60 ps | 40.1 ps, none over | 37.9 ps |
+| Slew at SS | at most 320 ps | none over | none over, worst 301.3 ps |
+| Routing | no fault | none | none |
+| Static IR drop | 2% per rail | 0.61% VSS, 0.67% VDD | 0.62%, 0.69% |
+| DRC, LVS | no fault | pass (LVS traces metal to pins, the kit has no LVS deck) | pass |
+| Power on the workload, TT | at most 75.0 mW | 57.5 mW (macros as their Liberty states plus the specification's 29.0 mW, so an estimate) | 58.7 mW |
+| Clock, register and logic power, TT | at most 22.6 mW | 21.0 mW | 21.8 mW |
+| Cells added by the ECO (goal of 1.2) | at most 1,500 | 492 | |
+| Nets rerouted by the ECO (goal of 1.2) | at most 5,000 | 1,457 | |
+| Throughput (`groups_per_kcycle`) | at least 1000 | 1000 (bench `workload`) | 1000 |
+| Latency, decode pins to dispatch pins | at most 5 cycles | 5 (bench `workload`) | 5 |
+| Flush to first renamed group | at most 4 cycles | 4, 3 for a branch flush (bench `workload`) | 4 |
+| Coverage, lines and branches | at least 90% | 100% | 100% |
+| Instances | about 50,000 | 93,684 placed (open; corrected planned size in doc/spec.rst) | 93,192 placed, 88,104 synthesized |
+| Outline | fixed at RTL freeze | 205.2 x 102.6 um die, 203.04 x 101.52 um core | the same |
+| Starting utilization | 53% | 52.8% at floorplan (release 1.1's), 57.9% final | 52.8%, 58.0% final |
+| SLVT share | at most 28% | 9.0% of logic instances | 8.9% |
+| Cell list | no banned cell | none in the patched netlist or in the ECO's databases | none |
+| Scan chains | at most 400 flops | 24 chains, longest 319, shift simulation passes | longest 256 |
+| Flush refill read | not negative | +15.0 ps at SS on the ECO's final database | +15.0 ps at SS |
 
-Every figure comes from run r15 (release 1.1, commit eed036c, tag v1.1). runs/signoff.csv,
-written by `signoff run --record` in that run, holds its sign-off figures,
-and runs/r15_release_1_1.rst says how the run went. Every run is listed in
+The 1.2 figures come from run r17 and the 1.1 figures from run r15. The power
+of release 1.2 is measured on its own bench, whose workload run is 250 ns
+longer (it also reads 0x89 and 0x8A), so its energy on the run rose by 3.8%
+while its mean power fell (runs/r17_release_1_2.rst, Before and after).
+runs/signoff.csv, written by `signoff run --record` in both runs, holds their
+sign-off figures under `renamer_eco` and `renamer`. Every run is listed in
 runs/runs.rst.
 
 ## Release 1.2
 
+Release 1.2 is built on commit 0d24c62 and released with the commit that
+adds run record r17, tagged v1.2. Run r17 built it on 2026-12-25 with `make signoff-eco
+RECORD=--record JOBS=8` on the build folder of r16, whose release 1.1 base
+had been rebuilt from empty with r15's figures at every stage, and
+`signoff run signoff/renamer_eco.toml --release` on the ECO's final database
+passed too (runs/excerpts/r17_release.txt). The commits after 0d24c62 change
+documents, records and two report scripts only (scripts/db_figures.tcl and
+scripts/power_table.py), none of which is an input of a stage or of the
+sign-off.
+
 Release 1.2 is an ECO on release 1.1: the RTL, testbench, constraints and flow
-of release 1.1 stay as they are, and `make signoff` still builds release 1.1.
-The RTL and testbench changes are the patches eco/flush_counters_rtl.patch
-and eco/flush_counters_bench.patch, which make applies to a copy in
-build/eco/src. The ECO stage (eco/flush_counters.tcl) copies the cones that
-the patch changes from the resynthesized copy into release 1.1's final
-database, places them with every old cell locked, stitches the 64 new flops
-into a scan chain, reroutes only the nets whose pins changed, and fixes the
-last setup and hold misses by threshold swaps and hold buffers. Its own
-sign-off configuration is signoff/renamer_eco.toml, with the same locked
-limits, a `[frozen]` table and the ECO's goals (at most 1,500 cells added,
-5,000 nets rerouted, 75.0 mW, 22.6 mW of logic power).
+of release 1.1 stay as they are. The RTL and testbench changes are the
+patches eco/flush_counters_rtl.patch and eco/flush_counters_bench.patch,
+which make applies to a copy in build/eco/src. The ECO stage
+(eco/flush_counters.tcl) copies the cones that the patch changes from the
+resynthesized copy into release 1.1's final database, places them with every
+old cell locked, stitches the 64 new flops into a scan chain, reroutes only
+the nets whose pins changed, and fixes the last setup and hold misses by
+threshold swaps and hold buffers. Its own sign-off configuration is
+signoff/renamer_eco.toml, with the same locked limits, a `[frozen]` table and
+the ECO's goals. The stage took 42 minutes on 8 threads, against 112 minutes
+for the full reroute of release 1.1's own ECO stage. The whole release
+builds from a clean checkout with
 
-The whole release builds from a clean checkout with
-
-    make signoff-eco RECORD=--record    # release 1.1's flow, patched copy, ECO stage, views, sign-off, project checks
+    make signoff-eco RECORD=--record    # release 1.1's flow and views, patched copy, ECO stage, 1.2 views, comparison, sign-off, project checks (about 6 h on 8 threads from empty)
 
 Its views are written to build/eco/handoff/ by the same scripts as release
-1.1's (see Hand-off views). Run r16 (runs/r16_release_1_2_eco.rst) rebuilt
-release 1.1 from an empty build folder with r15's figures at every stage,
-tried the stage at placement, where sign-off's frozen, equivalence, RTL,
-structure, crossing and gate-level checks and the scan shift passed, and ran
-the ECO stage on the final database through its first route (475 nets, 0
-faults after 19 minutes, against 112 minutes for release 1.1's full reroute)
-and its second route for hold buffers (97 nets, 0 faults, no negative hold
-at FF), and then stopped in its fill on a fault of the stage, now fixed.
-The ECO's final database, its sign-off, its views and the project checks on
-it have not been made, and the open item is listed in signoff/pending.
-Release 1.2 has no release commit until they pass.
+1.1's (see Hand-off views), under the same file names, and
+scripts/compare_views.py finds the outline, pins, pin order and arcs equal
+to release 1.1's. The Liberty and SDC values move with the new tree loads
+(the `clk` insertion delay at SS by up to 24.8 ps); doc/integration.rst
+(Release 1.2 views) lists the changes.
+
+The plan and its review rows E1 to E19 are in doc/eco.rst and
+doc/design_review.rst, the bench patch in doc/verification.rst (Release
+1.2), and the runs in runs/r16_release_1_2_eco.rst and
+runs/r17_release_1_2.rst.
 
 ## Release 1.1
 
@@ -131,28 +144,33 @@ assumed power of every macro for the drop, 29.0 mW in all. The macro group
 below therefore holds the macros twice: as their Liberty states, and as the
 specification assumes. The saving at the macros is what their Liberty charges
 for an idle clock edge; a memory that gated its own clock on its enable would
-save less than this table shows. Both columns are the sign-off's power
-tables split by scripts/power_table.py (runs/excerpts/power_1_0.txt and
-power_1_1.txt).
+save less than this table shows. The columns are the sign-off's power
+tables split by scripts/power_table.py (runs/excerpts/power_1_0.txt,
+power_1_1.txt and power_1_2.txt).
 
-| Group (mW) | 1.0 (r12, sign-off) | 1.1 (r15, sign-off) |
-|---|---|---|
-| Macros, their Liberty power | 34.03 | 7.85 |
-| Macros, the specification's figures | 29.00 | 29.00 |
-| Clock tree and gates | 5.28 | 4.44 |
-| Registers | 6.47 | 5.39 |
-| Logic, repair, hold and port buffers | 13.35 | 11.98 |
-| Total | 88.13 | 58.66 |
-| Clock, register and logic power (goal 22.6) | 25.10 | 21.81 |
+| Group (mW) | 1.0 (r12, sign-off) | 1.1 (r15, sign-off) | 1.2 (r17, sign-off) |
+|---|---|---|---|
+| Macros, their Liberty power | 34.03 | 7.85 | 7.51 |
+| Macros, the specification's figures | 29.00 | 29.00 | 29.00 |
+| Clock tree and gates | 5.28 | 4.44 | 4.36 |
+| Registers | 6.47 | 5.39 | 5.22 |
+| Logic, repair, hold and port buffers | 13.35 | 11.98 | 11.42 |
+| Total | 88.13 | 58.66 | 57.50 |
+| Clock, register and logic power (goal 22.6) | 25.10 | 21.81 | 21.00 |
 
-| Figure | 1.0 (r12) | 1.1 (r15) |
-|---|---|---|
-| Logic instances | 93,811 | 93,192 |
-| Cell area | 10,389 um2 | 10,445 um2 |
-| Hold buffers | 4,211 | 5,421 |
-| Clock gates | 69 | 204 |
-| Leakage, cells and macros | 1.79 mW | 1.80 mW |
-| Signal wire | 673,849 um | 700,347 um |
+Release 1.2's column is measured on its own bench's workload run, which is
+250 ns longer than release 1.1's (4,512.7 against 4,262.7 ns) at low
+activity, so its mean power falls although its energy on the run rises from
+250.0 to 259.5 nJ.
+
+| Figure | 1.0 (r12) | 1.1 (r15) | 1.2 (r17) |
+|---|---|---|---|
+| Logic instances | 93,811 | 93,192 | 93,684 |
+| Cell area | 10,389 um2 | 10,445 um2 | 10,508 um2 |
+| Hold buffers | 4,211 | 5,421 | 5,421 and 90 of the ECO |
+| Clock gates | 69 | 204 | 208 |
+| Leakage, cells and macros | 1.79 mW | 1.80 mW | 1.80 mW |
+| Signal wire | 673,849 um | 700,347 um | 705,800 um |
 
 ## Status
 
@@ -161,8 +179,9 @@ power_1_1.txt).
   synthesized and on the final netlist; coverage 100% of lines and branches;
   mutants within their bars), cell list and checker, constraints for `func`
   and `shift`, the flow to GDS with an ECO stage and a threshold-voltage
-  swap after it, the hand-off views, and sign-off of release 1.0 (r12) and
-  release 1.1 (r15) with both power goals.
+  swap after it, the hand-off views, sign-off of release 1.0 (r12) and
+  release 1.1 (r15) with both power goals, and release 1.2 as an ECO on
+  release 1.1 with its own sign-off and goals (r17).
 - Open: the instance count is well over the planned 50,000 at every legal
   `NUM_PREGS`. The specification states the corrected planned size with a
   count by unit, and the row stays in signoff/pending.
@@ -176,6 +195,12 @@ power_1_1.txt).
 - Release 1.1 has 5,421 hold buffers against 4,211 in 1.0: the macros are
   clocked one gate later, and the tree is balanced against 189 register
   gates.
+- Release 1.2: the ECO's router rewrote 217 clock nets with their
+  double-spacing rule lifted, so their segments are stored without the
+  rule (24 of them changed shape); the mean `clk` arrival at SS rose from
+  376.6 to 385.4 ps, and its cause beyond the new leaf loads was not traced;
+  the stage's own crossing report reads `No paths found`, and the figure
+  comes from the stage's check and the sign-off (runs/r17_release_1_2.rst).
 - The block has one level, so there is no flat timing across a hierarchy.
 
 ## Release 1.0
