@@ -13,7 +13,9 @@ stage, fixed before the next one. The last one ended in::
 
 with all four goals of the ECO met, and the project checks passed 7 of 7 on
 the ECO's database. ``signoff run signoff/renamer_eco.toml --release`` on the
-same database then passed as well (runs/excerpts/r17_release.txt).
+same database then ended in ``SIGNOFF PASS renamer_eco: 30 passed``, with
+its record check comparing 19 of 19 figures to runs/signoff.csv
+(runs/excerpts/r17_release.txt).
 runs/signoff.csv holds the figures of this run under ``renamer_eco``.
 runs/excerpts/r17.txt has the lines quoted here.
 

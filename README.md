@@ -81,7 +81,8 @@ adds run record r17, tagged v1.2. Run r17 built it on 2026-12-25 with `make sign
 RECORD=--record JOBS=8` on the build folder of r16, whose release 1.1 base
 had been rebuilt from empty with r15's figures at every stage, and
 `signoff run signoff/renamer_eco.toml --release` on the ECO's final database
-passed too (runs/excerpts/r17_release.txt). The commits after 0d24c62 change
+then ended in SIGNOFF PASS with 30 checks passed, its record check among
+them (runs/excerpts/r17_release.txt). The commits after 0d24c62 change
 documents, records and two report scripts only (scripts/db_figures.tcl and
 scripts/power_table.py), none of which is an input of a stage or of the
 sign-off.
