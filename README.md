@@ -76,8 +76,8 @@ runs/runs.rst.
 
 ## Release 1.2
 
-Release 1.2 is built on commit 0d24c62 and released with the commit that
-adds run record r17, tagged v1.2. Run r17 built it on 2026-12-25 with `make signoff-eco
+Release 1.2 is commit c940139, tagged v1.2, and was built on commit
+0d24c62. Run r17 built it on 2026-12-25 with `make signoff-eco
 RECORD=--record JOBS=8` on the build folder of r16, whose release 1.1 base
 had been rebuilt from empty with r15's figures at every stage, and
 `signoff run signoff/renamer_eco.toml --release` on the ECO's final database
@@ -101,6 +101,7 @@ the ECO's goals. The stage took 42 minutes on 8 threads, against 112 minutes
 for the full reroute of release 1.1's own ECO stage. The whole release
 builds from a clean checkout with
 
+    git checkout c940139                # release 1.2, tag v1.2
     make signoff-eco RECORD=--record    # release 1.1's flow and views, patched copy, ECO stage, 1.2 views, comparison, sign-off, project checks (about 6 h on 8 threads from empty)
 
 Its views are written to build/eco/handoff/ by the same scripts as release
