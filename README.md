@@ -83,9 +83,10 @@ had been rebuilt from empty with r15's figures at every stage, and
 `signoff run signoff/renamer_eco.toml --release` on the ECO's final database
 then ended in SIGNOFF PASS with 30 checks passed, its record check among
 them (runs/excerpts/r17_release.txt). The commits after 0d24c62 change
-documents, records and two report scripts only (scripts/db_figures.tcl and
-scripts/power_table.py), none of which is an input of a stage or of the
-sign-off.
+documents, records (runs/signoff.csv among them, as `--record` wrote it),
+signoff/pending (its release 1.2 row removed before the release check) and
+two report scripts (scripts/db_figures.tcl and scripts/power_table.py); no
+input of a stage changed.
 
 Release 1.2 is an ECO on release 1.1: the RTL, testbench, constraints and flow
 of release 1.1 stay as they are. The RTL and testbench changes are the
