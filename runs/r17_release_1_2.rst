@@ -62,7 +62,11 @@ How the run went
      names did not find them. Renamed on a copy of the routed database, the
      probe passed ``parasitics``, ``frozen``, ``equiv`` and ``structure``.
      The stage now gives the new cells and nets the escaped form, and stops
-     if a cell of release 1.1 would be renamed (commit 0d24c62).
+     if a cell of release 1.1 would be renamed (commit 0d24c62). The stop
+     was seen once on a bad input: with one gate of release 1.1's database
+     given the plain name, the stage's renaming procedure ended with ``eco:
+     cell u_reg_port.g_counter[5].u_low_gate.u_icg of release 1.1 has a name
+     the reader would not give``.
 
 3. ``make signoff-eco RECORD=--record JOBS=8`` on commit 0d24c62 ran the
    stage in 42 minutes, the GDS, the 1.2 views and their check, the
