@@ -3,7 +3,8 @@ CONFIG := signoff/renamer.toml
 JOBS ?= 8
 SIGNOFF := signoff run $(CONFIG) -j $(JOBS)
 
-.PHONY: help lock bench mutants coverage unit params reset-x scan unit-count early ci signoff handoff check-handoff check-handoff-faults
+.PHONY: help lock bench mutants coverage unit params reset-x scan unit-count early ci signoff handoff check-handoff check-handoff-faults \
+	compare-views check-compare-faults
 
 help:
 	@echo "make bench      lock, design and testbench checks on the RTL"
@@ -21,6 +22,8 @@ help:
 	@echo "make signoff    whole sign-off and the project checks"
 	@echo "make check-handoff         hand-off LEF and Liberty against the netlist, die and pin order (HANDOFF_DIR)"
 	@echo "make check-handoff-faults  the hand-off check on damaged copies of the views"
+	@echo "make compare-views         an earlier release's views (REFERENCE_VIEWS) against build/handoff"
+	@echo "make check-compare-faults  the view comparison on damaged copies of the views"
 
 # SIGN-OFF GROUPS
 lock:
@@ -72,5 +75,12 @@ check-handoff:
 check-handoff-faults:
 	bash tests/handoff/damaged.sh $(HANDOFF_DIR)
 
+# Views of an earlier release, built from its own commit, against this one's.
+compare-views:
+	@[ -n "$(REFERENCE_VIEWS)" ] || { echo "compare-views: set REFERENCE_VIEWS to an earlier release's view folder"; exit 1; }
+	python3 scripts/compare_views.py $(REFERENCE_VIEWS) $(HANDOFF_DIR)
+
+check-compare-faults:
+	bash tests/handoff/compare_damaged.sh $(HANDOFF_DIR)
+
 -include flow/flow.mk
--include eco/eco.mk

@@ -39,11 +39,6 @@ step coverage signoff_partial signoff run signoff/renamer.toml -j 8 --only cover
 step mutants signoff_partial signoff run signoff/renamer.toml -j 8 --only mutants --out build/signoff/ci_mutants
 step unit bash tests/unit/run.sh
 
-# RELEASE 1.2 PATCHES ON A COPY
-step eco_src make eco-src
-step eco_bench signoff_partial signoff run signoff/renamer_eco.toml -j 8 --only lock,design,bench --out build/signoff/ci_eco_bench
-step eco_unit bash build/eco/src/tests/unit/run.sh
-
 # FLOW THROUGH GLOBAL PLACEMENT
 step flow make ci-flow
 step early signoff_partial signoff run signoff/renamer.toml -j 8 --early build/renamer/3_place.odb --out build/signoff/ci_early

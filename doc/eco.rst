@@ -5,7 +5,10 @@ Release 1.2 adds two read-only counters to the register port, ``branch_flushes``
 at 0x89 and ``full_flushes`` at 0x8A (see the register map in the interface
 note). Release 1.1 is frozen, so the change is made as an ECO on its final
 database. Its RTL, testbench, constraints and flow scripts stay as they are,
-and ``make signoff`` still builds release 1.1.
+and ``make signoff`` of release 1.2's commit (c940139) still builds release
+1.1. The patches, the stage and its make targets named below are in that
+commit. Since then the patches have been applied to the sources of main, the
+base of release 1.3.
 
 Sources
 -------

@@ -118,8 +118,10 @@ Release 1.2
 -----------
 
 The flush counters of release 1.2 are checked by the bench patch
-(eco/flush_counters_bench.patch), which make applies with the RTL patch to a
-copy under build/eco/src. The run list stays at the 12 runs above, the sign-off
+(eco/flush_counters_bench.patch in release 1.2's commit), which make applied
+with the RTL patch to a copy under build/eco/src. From release 1.3 on, both
+patches are part of the sources, and the bench in tb/ is the patched one.
+The run list stays at the 12 runs above, the sign-off
 tool's limit, and the new cases live in run ``regport``:
 
 - The model counts branch and full flushes outside the core reset. Every run

@@ -775,6 +775,8 @@ module renamer #(
     .stall_snapshot (stall_snapshot_q),
     .stall_credit   (stall_credit_q),
     .stall_flush    (stall_flush_q),
+    .branch_flush   (flush_q & ~flush_full_q),
+    .full_flush     (flush_q & flush_full_q),
     .free_tags      (free_count),
     .free_snapshots (snapshot_free_count)
   );

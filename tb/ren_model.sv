@@ -67,6 +67,8 @@ package ren_model_pkg;
     // COUNTERS
     longint groups;
     longint uops;
+    longint branch_flushes;
+    longint full_flushes;
 
     string error;
 
@@ -93,9 +95,11 @@ package ren_model_pkg;
         alloc_cycle[t] = NEVER;
         first_wb[t]    = NEVER;
       end
-      groups = 0;
-      uops   = 0;
-      error  = "";
+      groups         = 0;
+      uops           = 0;
+      branch_flushes = 0;
+      full_flushes   = 0;
+      error          = "";
     endfunction
 
     // Ready when a writeback of the tag reached the pins no later than two
@@ -258,6 +262,7 @@ package ren_model_pkg;
     // FLUSH
     function bit branch_flush(int id);
       longint number;
+      branch_flushes++;
       number = -1;
       for (longint n = snap_release; n < snap_alloc; n++)
         if (n % SNAPSHOTS == id)
@@ -273,14 +278,15 @@ package ren_model_pkg;
     endfunction
 
     function void full_flush();
+      full_flushes++;
       spec_map   = retire_map;
       head       = retire_head;
       snap_alloc = snap_release;
     endfunction
 
     // REGISTER WORDS
-    // Words that the model knows at every cycle: maps, dispatch counters,
-    // free tags and snapshots, NUM_PREGS and unused addresses.
+    // Words that the model knows at every cycle: maps, dispatch and flush
+    // counters, free tags and snapshots, NUM_PREGS and unused addresses.
     function longint word(int address);
       if (address < ENTRIES)
         return spec_map[address];
@@ -292,6 +298,8 @@ package ren_model_pkg;
         'h86: return free_tags();
         'h87: return SNAPSHOTS - held();
         'h88: return num_pregs;
+        'h89: return branch_flushes & 64'hffff_ffff;
+        'h8a: return full_flushes & 64'hffff_ffff;
         default: return 0;
       endcase
     endfunction

@@ -266,6 +266,7 @@ module renamer_tb;
   bit  junk = 1;
   bit  check_latency = 0;
   bit  check_flush_time = 0;
+  bit  reset_flushes = 0;          // flushes of both kinds at the pins until the block leaves reset
 
   // register port
   bit  reg_random = 1;
@@ -860,8 +861,13 @@ module renamer_tb;
     flush_valid   = 1'b0;
     flush_full    = junk ? rnd32()[0] : 1'b0;
     flush_snap_id = junk ? rnd32()[5:0] : '0;
-    if (!dispatched_since_reset)
+    if (!dispatched_since_reset) begin
+      if (reset_flushes && !credit_ready_seen) begin
+        flush_valid = 1'b1;
+        flush_full  = 1'(cyc % 2);
+      end
       return;
+    end
 
     foreach (held[i])
       if (held[i].dispatch_cycle < cyc)
@@ -973,7 +979,7 @@ module renamer_tb;
   endtask
 
   // REGISTER READ EXPECTATION
-  typedef enum int {K_SPEC, K_RETIRE, K_COUNT, K_STALL, K_FREE_TAGS, K_FREE_SNAPS, K_CONST} kind_t;
+  typedef enum int {K_SPEC, K_RETIRE, K_COUNT, K_STALL, K_FREE_TAGS, K_FREE_SNAPS, K_FLUSHES, K_CONST} kind_t;
 
   bit      rd_active = 1'b0;
   int      rd_addr = 0;
@@ -997,6 +1003,8 @@ module renamer_tb;
       return K_FREE_TAGS;
     if (address == 'h87)
       return K_FREE_SNAPS;
+    if (address == 'h89 || address == 'h8a)
+      return K_FLUSHES;
     return K_CONST;
   endfunction
 
@@ -1147,6 +1155,10 @@ module renamer_tb;
           fail("dispatch outputs not zero during core reset");
       end
       drive_idle_inputs(junk && cyc >= 4);
+      if (reset_flushes) begin
+        flush_valid = 1'b1;
+        flush_full  = 1'(cyc % 2);
+      end
       read_sample();
       -> core_done;
       return;
@@ -1242,7 +1254,7 @@ module renamer_tb;
     if (roll < 60)
       return 'h40 + rnd(ENTRIES);
     if (roll < 92)
-      return 'h80 + rnd(9);
+      return 'h80 + rnd(11);
     return rnd(256);
   endfunction
 
@@ -1474,6 +1486,8 @@ module renamer_tb;
     reg_read('h80);
     reg_read('h81);
     reg_read('h88, NUM_PREGS);
+    reg_read('h89, model.word('h89));
+    reg_read('h8a, model.word('h8a));
     for (int i = 'h82; i <= 'h85; i++)
       reg_read(i);
   endtask
@@ -2138,7 +2152,7 @@ module renamer_tb;
   endtask
 
   task automatic test_regport();
-    int unused [7] = '{'h22, 'h3f, 'h62, 'h7f, 'h89, 'hc3, 'hff};
+    int unused [7] = '{'h22, 'h3f, 'h62, 'h7f, 'h8b, 'hc3, 'hff};
     reg_random  = 0;
     reg_gap_max = 0;
     reg_hold_max = 1;
@@ -2150,7 +2164,7 @@ module renamer_tb;
     // retirement map and counters while traffic runs
     for (int e = 0; e < ENTRIES; e++)
       reg_read('h40 + e);
-    for (int a = 'h80; a <= 'h88; a++)
+    for (int a = 'h80; a <= 'h8a; a++)
       reg_read(a);
     foreach (unused[i])
       reg_read(unused[i], 0);
@@ -2167,7 +2181,184 @@ module renamer_tb;
     reg_read('h87);
     decode_hold = 0;
     cycles(300);
+    flush_counter_checks();
     final_checks();
+  endtask
+
+  // FLUSH COUNTERS
+  task automatic flush_counter_checks();
+    dec_group_t branch;
+    int         outcome;
+    int         outcomes [2][2];
+    int         address;
+    int         other;
+
+    // unused addresses and both counts while flushes of both kinds run
+    snap_pct              = 40;
+    branch_flush_permille = 40;
+    full_flush_permille   = 15;
+    decode_hold           = 0;
+    for (int a = 'h8b; a <= 'hff; a++) begin
+      reg_read(a, 0);
+      if (a % 8 == 0) begin
+        reg_read('h89);
+        reg_read('h8a);
+      end
+    end
+    quiesce();
+    if (model.branch_flushes < 20 || model.full_flushes < 10)
+      fail($sformatf("bench: only %0d branch and %0d full flushes before the count check",
+                     model.branch_flushes, model.full_flushes));
+    reg_read('h89, model.word('h89));
+    reg_read('h8a, model.word('h8a));
+
+    // Reads of each counter meet one flush of its kind at every offset from
+    // 0 to 15 core cycles after the request, so some flush lands on the edge
+    // that takes the word.
+    foreach (outcomes[kind, value])
+      outcomes[kind][value] = 0;
+    hold_branches = 1;
+    branch = writer_group(1, 1);
+    directed.push_back(branch);
+    cycles(1);
+    wait_pending_empty(100);
+    cycles(8);
+    for (int offset = 0; offset < 16; offset++) begin
+      read_meets_flush('h89, offset, outcome);
+      if (outcome >= 0)
+        outcomes[0][outcome]++;
+    end
+    quiesce();
+    for (int offset = 0; offset < 16; offset++) begin
+      read_meets_flush('h8a, offset, outcome);
+      if (outcome >= 0)
+        outcomes[1][outcome]++;
+    end
+    $display("reads across a flush: 0x89 old %0d new %0d, 0x8a old %0d new %0d",
+             outcomes[0][0], outcomes[0][1], outcomes[1][0], outcomes[1][1]);
+    for (int kind = 0; kind < 2; kind++)
+      if (outcomes[kind][0] == 0 || outcomes[kind][1] == 0)
+        fail($sformatf("register 0x%02h gave the old count %0d times and the new one %0d times across a flush",
+                       'h89 + kind, outcomes[kind][0], outcomes[kind][1]));
+    quiesce();
+
+    // A register-port reset keeps both counts, and a request raised in the
+    // first reg_clk cycle after it is answered with them.
+    for (int i = 0; i < 2; i++) begin
+      address = i == 0 ? 'h89 : 'h8a;
+      other   = i == 0 ? 'h8a : 'h89;
+      if (model.word(address) == 0)
+        fail($sformatf("bench: register 0x%02h is 0 before the register-port reset", address));
+      wait_reg_idle();
+      reg_reset_pulse();
+      first_read(address, model.word(address), $realtime);
+      reg_read(other, model.word(other));
+    end
+
+    // core resets in mid-traffic, with flushes at the pins until the block
+    // leaves reset, clear both counts
+    for (int i = 0; i < 2; i++) begin
+      address = i == 0 ? 'h89 : 'h8a;
+      other   = i == 0 ? 'h8a : 'h89;
+      decode_hold           = 0;
+      branch_flush_permille = 40;
+      full_flush_permille   = 15;
+      cycles(300);
+      flush_both_kinds();
+      for (int a = 'h89; a <= 'h8a; a++) begin
+        reg_read(a);
+        if (last_read_data == 0)
+          fail($sformatf("register 0x%02h still 0 before the reset that must clear it", a));
+      end
+      wait_reg_idle();
+      reset_flushes = 1;
+      core_reset_pulse();
+      decode_hold = 1;
+      first_read(address, 0, core_release_time);
+      reg_read(other, 0);
+      wait (fill_done);
+      cycles(20);
+      reset_flushes = 0;
+      reg_read('h89, 0);
+      reg_read('h8a, 0);
+    end
+
+    // and counting starts again
+    decode_hold           = 0;
+    branch_flush_permille = 40;
+    full_flush_permille   = 15;
+    cycles(300);
+    flush_both_kinds();
+    quiesce();
+    if (model.branch_flushes == 0 || model.full_flushes == 0)
+      fail("bench: no flush of each kind after the core reset");
+    reg_read('h89, model.word('h89));
+    reg_read('h8a, model.word('h8a));
+    branch_flush_permille = 0;
+    full_flush_permille   = 0;
+    decode_hold           = 0;
+  endtask
+
+  // One flush of the counter's kind, offset core cycles after reg_req rises.
+  // Outcome 0 is the old count, 1 the new one, and -1 a flush after the
+  // acknowledge. A branch flush needs a held snapshot.
+  task automatic read_meets_flush(int address, int offset, output int outcome);
+    longint old_count;
+    int     target;
+    bit     in_read;
+
+    // past the port's own four idle cycles, so that the word is taken at a
+    // fixed distance from the request
+    wait_reg_idle();
+    repeat (6)
+      @(reg_done);
+    old_count = model.word(address);
+    target = script_done + 1;
+    reg_script.push_back(address);
+    while (!(reg_state == R_WAIT_ACK && rd_from_script))
+      @(reg_done);
+    cycles(offset);
+    force_flush = address == 'h89 ? 1 : 2;
+    cycles(1);
+    if (force_flush != 0 || flush_last != cyc)
+      fail($sformatf("bench: no flush taken during the read of 0x%02h", address));
+    force_flush = 0;
+    in_read     = rd_active;
+    while (script_done < target)
+      @(reg_done);
+    if (!in_read)
+      outcome = -1;
+    else if (last_read_data == old_count)
+      outcome = 0;
+    else if (last_read_data == ((old_count + 1) & 64'hffff_ffff))
+      outcome = 1;
+    else begin
+      outcome = -1;
+      fail($sformatf("register 0x%02h read %0d across one flush, expected %0d or %0d", address,
+                     last_read_data, old_count, old_count + 1));
+    end
+  endtask
+
+  task automatic flush_both_kinds();
+    force_flush = 2;
+    cycles(20);
+    force_flush = 1;
+    for (int wait_cycles = 0; wait_cycles < 100 && force_flush != 0; wait_cycles++)
+      cycles(1);
+    force_flush = 0;
+  endtask
+
+  // Reads with an exact expectation and checks that the request was raised
+  // in the first reg_clk cycle after a reset ended.
+  task automatic first_read(int address, longint expect_value, realtime released);
+    reg_read(address, expect_value);
+    if (req_time - released > reg_period_ns)
+      fail($sformatf("bench: request for 0x%02h raised %0.1f ns after the reset ended", address, req_time - released));
+  endtask
+
+  task automatic wait_reg_idle();
+    while (reg_state != R_IDLE || reg_ack !== 1'b0 || reg_script.size() > 0)
+      @(reg_done);
   endtask
 
   // MAIN
@@ -2196,7 +2387,7 @@ module renamer_tb;
     reg_rst_n = 1'b0;
     case (test_name)
       "workload":     cycle_cap = 6000;
-      "regport":      cycle_cap = 16000;
+      "regport":      cycle_cap = 40000;
       default:        cycle_cap = 12000;
     endcase
     // the test sets its knobs before the resets end

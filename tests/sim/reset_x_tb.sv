@@ -43,6 +43,7 @@ module reset_x_tb;
   bit           reg_checking = 0;
   int           dispatched = 0;
   int           acknowledged = 0;
+  logic [31:0]  read_data = '0;
   bit           taken = 0;
 
   renamer dut (
@@ -142,6 +143,7 @@ module reset_x_tb;
     end
     if (reg_req && reg_ack === 1'b1) begin
       reg_req <= 1'b0;
+      read_data <= reg_rdata;
       acknowledged++;
     end
   end
@@ -172,13 +174,25 @@ module reset_x_tb;
     dec_cf_read           = 8'h02;
     repeat (150) @(posedge clk);
 
+    // both flush counters read as zeros
+    for (int address = 8'h89; address <= 8'h8a; address++) begin
+      repeat (6) @(negedge reg_clk);
+      reg_addr = 8'(address);
+      reg_req  = 1'b1;
+      repeat (40) @(negedge reg_clk);
+      if (reg_req || read_data !== 32'd0) begin
+        errors++;
+        $display("RESET_X FAIL register 0x%02h read %h, 0 expected", 8'(address), read_data);
+      end
+    end
+
     if (dispatched != 1) begin
       errors++;
       $display("RESET_X FAIL %0d groups dispatched, 1 expected", dispatched);
     end
-    if (acknowledged != 1) begin
+    if (acknowledged != 3) begin
       errors++;
-      $display("RESET_X FAIL %0d register reads acknowledged, 1 expected", acknowledged);
+      $display("RESET_X FAIL %0d register reads acknowledged, 3 expected", acknowledged);
     end
     if (errors == 0)
       $display("RESET_X PASS");

@@ -5,14 +5,15 @@ module gates_tb;
   localparam int NUM_PREGS = 320;
   localparam int GROUPS = NUM_PREGS / 8;
   localparam int CYCLES = 8000;
+  localparam int COUNTERS = 8;
 
   // gate numbering across the four units
   localparam int SPEC_FIRST = 0;
   localparam int RETIRE_FIRST = 34;
   localparam int BUSY_FIRST = 68;
   localparam int LOW_FIRST = BUSY_FIRST + GROUPS;
-  localparam int HIGH_FIRST = LOW_FIRST + 6;
-  localparam int GATES = HIGH_FIRST + 6;
+  localparam int HIGH_FIRST = LOW_FIRST + COUNTERS;
+  localparam int GATES = HIGH_FIRST + COUNTERS;
 
   logic clk = 1'b0;
   logic reg_clk = 1'b0;
@@ -115,6 +116,8 @@ module gates_tb;
   logic        stall_snapshot;
   logic        stall_credit;
   logic        stall_flush;
+  logic        branch_flush;
+  logic        full_flush;
   logic        reg_ack;
   logic [31:0] reg_rdata;
 
@@ -138,6 +141,8 @@ module gates_tb;
     .stall_snapshot(stall_snapshot),
     .stall_credit  (stall_credit),
     .stall_flush   (stall_flush),
+    .branch_flush  (branch_flush),
+    .full_flush    (full_flush),
     .free_tags     (10'd0),
     .free_snapshots(7'd0)
   );
@@ -154,7 +159,7 @@ module gates_tb;
     assign enable[BUSY_FIRST + group] = busy_dut.g_group[group].u_gate.enable;
   end
 
-  for (genvar counter = 0; counter < 6; counter++) begin : g_counter_probe
+  for (genvar counter = 0; counter < COUNTERS; counter++) begin : g_counter_probe
     assign enable[LOW_FIRST + counter] = port_dut.g_counter[counter].u_low_gate.enable;
     assign enable[HIGH_FIRST + counter] = port_dut.g_counter[counter].u_high_gate.enable;
   end
@@ -163,13 +168,13 @@ module gates_tb;
   logic [8:0]           spec_model [34];
   logic [8:0]           retire_model [34];
   logic [NUM_PREGS-1:0] busy_model;
-  logic [31:0]          count_model [6];
+  logic [31:0]          count_model [COUNTERS];
   bit                   model_valid;  // set by the first reset edge
 
   logic [8:0]           spec_next [34];
   logic [8:0]           retire_next [34];
   logic [NUM_PREGS-1:0] busy_next;
-  logic [31:0]          count_next [6];
+  logic [31:0]          count_next [COUNTERS];
   logic [GATES-1:0]     expected_enable;
 
   logic [8:0]           expected_read_tag [24];
@@ -444,13 +449,13 @@ module gates_tb;
   int count_rate;
 
   task automatic drive_counters();
-    logic [3:0] step [6];
+    logic [3:0] step [COUNTERS];
     logic [8:0] low_sum;
 
     if (cycle % 250 == 0) begin
       count_rate = $urandom_range(0, 2);
     end
-    for (int counter = 0; counter < 6; counter++) begin
+    for (int counter = 0; counter < COUNTERS; counter++) begin
       if (counter == 1) begin
         step[counter] = (count_rate == 0 && $urandom_range(0, 1) == 0) ? 4'd0 : 4'($urandom_range(0, 8));
       end else begin
@@ -463,8 +468,10 @@ module gates_tb;
     stall_snapshot = step[3][0];
     stall_credit = step[4][0];
     stall_flush = step[5][0];
+    branch_flush = step[6][0];
+    full_flush = step[7][0];
 
-    for (int counter = 0; counter < 6; counter++) begin
+    for (int counter = 0; counter < COUNTERS; counter++) begin
       low_sum = {1'b0, count_model[counter][7:0]} + {5'd0, step[counter]};
       expected_enable[LOW_FIRST + counter] = rst || step[counter] != 4'd0;
       expected_enable[HIGH_FIRST + counter] = rst || low_sum[8];
@@ -487,7 +494,7 @@ module gates_tb;
         fail($sformatf("busy bit of tag %0d is %0b, expected %0b", tag, busy_dut.busy_q[tag], busy_model[tag]));
       end
     end
-    for (int counter = 0; counter < 6; counter++) begin
+    for (int counter = 0; counter < COUNTERS; counter++) begin
       if (port_dut.count_q[counter] !== count_model[counter]) begin
         fail($sformatf("counter %0d holds %08h, expected %08h", counter, port_dut.count_q[counter], count_model[counter]));
       end

@@ -20,6 +20,8 @@ module reg_port_tb;
   logic         stall_snapshot;
   logic         stall_credit;
   logic         stall_flush;
+  logic         branch_flush;
+  logic         full_flush;
   logic [9:0]   free_tags;
   logic [6:0]   free_snapshots;
 
@@ -43,6 +45,8 @@ module reg_port_tb;
     .stall_snapshot(stall_snapshot),
     .stall_credit  (stall_credit),
     .stall_flush   (stall_flush),
+    .branch_flush  (branch_flush),
+    .full_flush    (full_flush),
     .free_tags     (free_tags),
     .free_snapshots(free_snapshots)
   );
@@ -54,6 +58,8 @@ module reg_port_tb;
 
   int errors;
   int reads;
+  int old_reads;
+  int new_reads;
 
   task automatic fail(string text);
     errors++;
@@ -64,7 +70,9 @@ module reg_port_tb;
 
   // COUNTER REFERENCE
   bit          counting;
-  logic [31:0] model [6];
+  logic [31:0] model [8];
+  int          pulse_wait = -1;   // clk cycles to a single flush pulse
+  bit          pulse_full;
 
   always @(negedge clk) begin
     count_group = counting & 1'($urandom);
@@ -73,11 +81,16 @@ module reg_port_tb;
     stall_snapshot = counting & 1'($urandom);
     stall_credit = counting & 1'($urandom);
     stall_flush = counting & 1'($urandom);
+    branch_flush = (counting & 1'($urandom)) | (pulse_wait == 0 && !pulse_full);
+    full_flush = (counting & 1'($urandom)) | (pulse_wait == 0 && pulse_full);
+    if (pulse_wait >= 0) begin
+      pulse_wait--;
+    end
   end
 
   always @(posedge clk) begin
     if (rst) begin
-      for (int i = 0; i < 6; i++) begin
+      for (int i = 0; i < 8; i++) begin
         model[i] <= '0;
       end
     end else begin
@@ -87,6 +100,8 @@ module reg_port_tb;
       model[3] <= model[3] + 32'(stall_snapshot);
       model[4] <= model[4] + 32'(stall_credit);
       model[5] <= model[5] + 32'(stall_flush);
+      model[6] <= model[6] + 32'(branch_flush);
+      model[7] <= model[7] + 32'(full_flush);
     end
   end
 
@@ -103,6 +118,8 @@ module reg_port_tb;
       return 32'(free_snapshots);
     end else if (address == 8'h88) begin
       return NUM_PREGS;
+    end else if (address == 8'h89 || address == 8'h8a) begin
+      return model[address - 8'h83];
     end
     return '0;
   endfunction
@@ -117,6 +134,12 @@ module reg_port_tb;
       retire_map[9*e +: 9] = 9'((base + 40 + e) % 511 + 1);
     end
   endtask
+
+  function automatic logic [7:0] counter_address();
+    int pick;
+    pick = $urandom_range(0, 7);
+    return pick < 6 ? 8'(8'h80 + pick) : 8'(8'h83 + pick);
+  endfunction
 
   function automatic logic [7:0] map_address(int index);
     return (index % 2 == 0) ? 8'(index % 34) : 8'(8'h40 + index % 34);
@@ -246,6 +269,8 @@ module reg_port_tb;
     end
     errors = 0;
     reads = 0;
+    old_reads = 0;
+    new_reads = 0;
     cut_seen = 0;
     cut_unseen = 0;
     reset_ack_pending = 1'b0;
@@ -276,7 +301,86 @@ module reg_port_tb;
       repeat (2) begin
         @(negedge clk);
       end
-      check_read(8'(8'h80 + $urandom_range(0, 5)));
+      check_read(counter_address());
+    end
+
+    // the counter page again, with every count non-zero
+    for (int address = 8'h80; address < 256; address++) begin
+      check_read(8'(address));
+    end
+
+    // A flush counter read meets one count pulse, 0 to 23 clk cycles after
+    // reg_req rises. Only the old and the new count are right.
+    for (int i = 0; i < 96; i++) begin
+      logic [7:0]  address;
+      logic [31:0] old_count;
+      address = (i % 2 == 0) ? 8'h89 : 8'h8a;
+      old_count = expected_word(address);
+      pulse_full = address == 8'h8a;
+
+      // past the port's four idle cycles, so that the word is taken at a
+      // fixed distance from the request
+      repeat (6) begin
+        @(negedge reg_clk);
+      end
+      fork
+        read_word(address, data, done);
+        begin
+          wait (reg_req);
+          pulse_wait = (i / 2) % 24;
+        end
+      join
+      wait (pulse_wait < 0);
+      repeat (2) begin
+        @(negedge clk);
+      end
+      if (!done) begin
+        fail($sformatf("read of %02h across a count did not finish", address));
+      end else if (data === old_count) begin
+        old_reads++;
+      end else if (data === old_count + 32'd1) begin
+        new_reads++;
+      end else begin
+        fail($sformatf("read of %02h across a count gave %08h, expected %08h or %08h", address, data, old_count,
+                       old_count + 32'd1));
+      end
+      if (expected_word(address) !== old_count + 32'd1) begin
+        fail("count pulse was not taken");
+      end
+    end
+    if (old_reads == 0 || new_reads == 0) begin
+      fail($sformatf("reads across a count gave the old word %0d times and the new one %0d times", old_reads, new_reads));
+    end
+
+    // counts kept by reg_rst, and read in the first reg_clk cycle after it
+    counting = 1'b1;
+    repeat (300) begin
+      @(negedge clk);
+    end
+    counting = 1'b0;
+    repeat (2) begin
+      @(negedge clk);
+    end
+    register_reset(8);
+    check_read(8'h89);
+    register_reset(8);
+    check_read(8'h8a);
+    if (model[6] == 0 || model[7] == 0) begin
+      fail("flush counts were zero before the register reset");
+    end
+
+    // nothing counts in core reset, and counting starts again after it
+    counting = 1'b1;
+    core_reset(64);
+    repeat (5) begin
+      @(negedge clk);
+    end
+    counting = 1'b0;
+    repeat (2) begin
+      @(negedge clk);
+    end
+    for (int address = 8'h80; address <= 8'h8a; address++) begin
+      check_read(8'(address));
     end
 
     // register reset alone, in every cycle of a transfer
@@ -349,8 +453,11 @@ module reg_port_tb;
       end
       check_read(map_address(i + 1));
       check_read(8'h80);
+      check_read(8'h89);
+      check_read(8'h8a);
     end
 
+    $display("%0d reads across a count pulse gave the old word, %0d the new one", old_reads, new_reads);
     $display("%0d reads, core reset cut an acknowledge %0d times seen and %0d times unseen", reads, cut_seen, cut_unseen);
     if (cut_seen == 0 || cut_unseen == 0) begin
       fail("both cases of a core reset during an acknowledge must occur");

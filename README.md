@@ -16,7 +16,13 @@ Run r17 ended in SIGNOFF PASS with 29 checks passed and the ECO's four goals
 met: 492 cells added, 1,457 nets rerouted, 57.5 mW on the workload and
 21.0 mW of clock, register and logic power (runs/r17_release_1_2.rst). The
 project checks passed on the ECO's database. Releases 1.1 and 1.0 stay
-signed off, and `make signoff` still builds release 1.1.
+signed off.
+
+Main now carries the counters of release 1.2 in its RTL and testbench, and
+is the base of release 1.3, which is **not signed off** yet. Release 1.3 is
+built again from this RTL, with the area that repair and hold fixing took
+recovered and with spare cells for metal-only fixes. Every release before it
+builds from its own commit (see Release 1.2, Release 1.1 and Release 1.0).
 
 Release 1.1 keeps the function, ports, clocks, outline, pin order and targets
 of release 1.0, and gates the macros' clocks and the registers by entry,
@@ -89,21 +95,27 @@ two report scripts (scripts/db_figures.tcl and scripts/power_table.py); no
 input of a stage changed.
 
 Release 1.2 is an ECO on release 1.1: the RTL, testbench, constraints and flow
-of release 1.1 stay as they are. The RTL and testbench changes are the
-patches eco/flush_counters_rtl.patch and eco/flush_counters_bench.patch,
-which make applies to a copy in build/eco/src. The ECO stage
-(eco/flush_counters.tcl) copies the cones that the patch changes from the
+of release 1.1 stay as they are in its commit. The RTL and testbench changes
+are the patches eco/flush_counters_rtl.patch and eco/flush_counters_bench.patch
+of that commit, which its make applies to a copy in build/eco/src. The ECO
+stage (eco/flush_counters.tcl) copies the cones that the patch changes from the
 resynthesized copy into release 1.1's final database, places them with every
 old cell locked, stitches the 64 new flops into a scan chain, reroutes only
 the nets whose pins changed, and fixes the last setup and hold misses by
 threshold swaps and hold buffers. Its own sign-off configuration is
 signoff/renamer_eco.toml, with the same locked limits, a `[frozen]` table and
 the ECO's goals. The stage took 42 minutes on 8 threads, against 112 minutes
-for the full reroute of release 1.1's own ECO stage. The whole release
-builds from a clean checkout with
+for the full reroute of release 1.1's own ECO stage. On main the patches are
+applied to rtl/, tb/ and tests/, and the ECO's stage, make targets and
+configuration are gone. The whole release builds from a clean checkout of
+its commit with
 
     git checkout c940139                # release 1.2, tag v1.2
     make signoff-eco RECORD=--record    # release 1.1's flow and views, patched copy, ECO stage, 1.2 views, comparison, sign-off, project checks (about 6 h on 8 threads from empty)
+
+The locked testbench is now release 1.2's, so the lock check of a rebuild of
+release 1.2, 1.1 or 1.0 fails on tb/renamer_tb.sv and tb/ren_model.sv alone.
+Their sign-off runs stand and need no rebuild.
 
 Its views are written to build/eco/handoff/ by the same scripts as release
 1.1's (see Hand-off views), under the same file names, and
@@ -247,8 +259,10 @@ scan and every figure that is an estimate.
 
 Release 1.1 froze the RTL again at commit ebfec59, after the clock gates
 whose reason is measured in runs/r13_clock_gating.rst. Release 1.0 froze it
-at commit 9473ee8. CI runs the coverage check, and an RTL change needs a
-reason from a report, a review or a failing test, recorded in runs/.
+at commit 9473ee8. Release 1.3 lifts the freeze for the flush counters of
+release 1.2, applied to the RTL unchanged, and for any change that a report
+of its run gives a reason for, named in its commit and run record. CI runs
+the coverage check.
 
 ## Use
 
@@ -262,9 +276,7 @@ The test command, which CI runs, is:
     make ci
 
 It runs the lock, design and testbench checks, the coverage check, the
-mutant draw, the unit tests, the patches of release 1.2 on a copy with that
-copy's lock, design and testbench checks and unit tests, synthesis and the
-flow through placement, the early sign-off on the placed database, the
+mutant draw, the unit tests, synthesis and the flow through placement, the early sign-off on the placed database, the
 floorplan checks and the scan shift simulation on the placed database. It
 ends with a line of passed and failed steps.
 
@@ -286,11 +298,7 @@ ends with a line of passed and failed steps.
 | `bash scripts/power_estimate.sh DB DIR [TITLE] [SPEF]` | power of a placed, tree or routed database on the workload, by unit, class and Vt |
 | `make check-handoff`, `make check-handoff-faults` | the hand-off check alone, and on damaged copies of the views (`HANDOFF_DIR` names another folder) |
 | `make signoff` | the flow to GDS, the hand-off views, the whole sign-off, then the project checks on the final database (scripts/project_checks.sh); `RECORD=--record` writes runs/signoff.csv |
-| `make eco-src`, `make eco-bench` | release 1.2: the patched copy in build/eco/src, and its lock, design and testbench checks |
-| `make eco-synth`, `make eco-stage` | release 1.2: synthesis of the patched copy, and the ECO stage on release 1.1's final database |
-| `make eco-handoff`, `make eco-signoff`, `make eco-checks` | release 1.2: views in build/eco/handoff/ and their check, the ECO's sign-off, and the project checks on the ECO's database |
-| `make eco-compare`, `make check-compare-faults` | release 1.2: its views against release 1.1's (scripts/compare_views.py: outline, pins and arcs must be equal, value changes are listed), and that comparison on damaged copies |
-| `make signoff-eco` | release 1.2 from a clean checkout: release 1.1's flow and views, the patched copy, the ECO stage, the views, their comparison with 1.1's, the ECO's sign-off and the project checks; `RECORD=--record` writes runs/signoff.csv |
+| `make compare-views`, `make check-compare-faults` | an earlier release's views (`REFERENCE_VIEWS`, built from its commit) against build/handoff/ (scripts/compare_views.py: outline, pins and arcs must be equal, value changes are listed), and that comparison on damaged copies |
 
 `build/` holds every result and is not kept in the repository. Stages are
 redone when the content of their inputs changes.
@@ -304,4 +312,5 @@ redone when the content of their inputs changes.
 - doc/cell_list.rst: how the yield-approved list is built and checked.
 - doc/verification.rst: the testbench, its runs, results and weaknesses.
 - doc/integration.rst: notes for chip integration.
-- doc/eco.rst: the ECO of release 1.2, its stage, routing and timing plan.
+- doc/eco.rst: the ECO of release 1.2, its stage, routing and timing plan
+  (the stage is in release 1.2's commit).
