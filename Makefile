@@ -4,7 +4,7 @@ JOBS ?= 8
 SIGNOFF := signoff run $(CONFIG) -j $(JOBS)
 
 .PHONY: help lock bench mutants coverage unit params reset-x scan unit-count early ci signoff handoff check-handoff check-handoff-faults \
-	compare-views check-compare-faults
+	compare-views check-compare-faults check-spares check-figures check-spares-faults check-figures-faults
 
 help:
 	@echo "make bench      lock, design and testbench checks on the RTL"
@@ -24,6 +24,8 @@ help:
 	@echo "make check-handoff-faults  the hand-off check on damaged copies of the views"
 	@echo "make compare-views         an earlier release's views (REFERENCE_VIEWS) against build/handoff"
 	@echo "make check-compare-faults  the view comparison on damaged copies of the views"
+	@echo "make check-spares, check-figures  spare cells, hold buffers and scan hops of FIGURES_DB"
+	@echo "make check-spares-faults, check-figures-faults  those checks on damaged copies"
 
 # SIGN-OFF GROUPS
 lock:
@@ -82,5 +84,24 @@ compare-views:
 
 check-compare-faults:
 	bash tests/handoff/compare_damaged.sh $(HANDOFF_DIR)
+
+# PROJECT FIGURES
+# The spare cells, hold buffers and scan hops of a database, and each check
+# on damaged copies of it.
+FIGURES_DB ?= build/renamer/6_final.odb
+FIGURES_SPEF ?= build/renamer/6_final.spef
+
+check-spares:
+	DESIGN_DB=$(FIGURES_DB) openroad -threads 1 -no_init -no_splash -exit scripts/check_spares.tcl
+
+check-figures:
+	DESIGN_DB=$(FIGURES_DB) openroad -threads 1 -no_init -no_splash -exit scripts/check_hold_buffers.tcl
+	DESIGN_DB=$(FIGURES_DB) DESIGN_SPEF=$(FIGURES_SPEF) openroad -threads 4 -no_init -no_splash -exit scripts/check_scan_hops.tcl
+
+check-spares-faults:
+	bash tests/spares/damaged.sh $(FIGURES_DB)
+
+check-figures-faults:
+	bash tests/figures/damaged.sh $(FIGURES_DB) $(FIGURES_SPEF)
 
 -include flow/flow.mk

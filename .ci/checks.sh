@@ -44,6 +44,7 @@ step flow make ci-flow
 step early signoff_partial signoff run signoff/renamer.toml -j 8 --early build/renamer/3_place.odb --out build/signoff/ci_early
 step floorplan make check-floorplan
 step scan bash tests/scan/shift_sim.sh build/renamer/3_place.odb
+step spares make --no-print-directory check-spares FIGURES_DB=build/renamer/3_place.odb
 
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"

@@ -239,20 +239,100 @@ clock, and in shift every scan port gets 40% of the 10 ns period.
      - Flops
    * - ``scan_in[0]`` to ``scan_in[22]``, ``scan_out`` alike
      - ``clk``
-     - 255 or 256 each
+     - 255 to 259 each in release 1.3
    * - ``scan_in[23]``, ``scan_out[23]``
      - ``reg_clk``
      - 50
 
 Every clock gate of release 1.1 is held open while ``scan_en`` is high, so
-shift clocks every flop and macro, and each chain begins and ends on a flop
-that no gate drives.
+shift clocks every flop and macro. Up to release 1.2 each chain began and
+ended on a flop that no gate drives. From release 1.3 its ends are the
+chain's latest and earliest flops within 30 ps of the mean clock arrival at
+FF, which may sit behind a gate.
 
-The chains are stitched again after the clock tree, by clock leaf, so their
-order follows the layout and can change with each run. The test program must
+The chains are stitched again after the clock tree, by clock arrival, so
+their order follows the layout and can change with each run. The 40 spare
+flops (``spare_NN_flop``) are on no chain. The test program must
 take the order from the final netlist. The scan flops have an inverted
 output, so data inverts at every flop along a chain. The macros are not
 scanned, and the two flops of each reset synchronizer are not on a chain.
+
+Spare cells
+-----------
+
+The block carries 440 spare cells in 40 clusters for metal-only fixes. The
+clusters stand on a grid of 8 columns by 5 rows over the core, about 25.4 um
+apart east to west and 20.3 um north to south. A grid point that falls within
+3 um of a macro, or inside a macro pin channel, is moved to the nearest free
+point, which puts the two clusters of the top row under the snapshot macros
+at about y = 86 um. Every standard cell lies within 30 um (Manhattan) of a
+cluster centre (scripts/check_spares.tcl).
+
+Every cluster holds the same mix, all LVT at unit drive or above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Cell
+     - Count
+   * - ``spare_NN_inv0``, ``spare_NN_inv1``
+     - ``INVx1_ASAP7_75t_L``
+     - 2
+   * - ``spare_NN_buf``
+     - ``BUFx2_ASAP7_75t_L``
+     - 1
+   * - ``spare_NN_nand2``, ``spare_NN_nor2``
+     - ``NAND2x1_ASAP7_75t_L``, ``NOR2x1_ASAP7_75t_L``
+     - 1 each
+   * - ``spare_NN_and2``, ``spare_NN_or2``
+     - ``AND2x2_ASAP7_75t_L``, ``OR2x2_ASAP7_75t_L``
+     - 1 each
+   * - ``spare_NN_ao21``, ``spare_NN_oa21``
+     - ``AO21x1_ASAP7_75t_L``, ``OA21x2_ASAP7_75t_L``
+     - 1 each
+   * - ``spare_NN_xor2``
+     - ``XOR2x2_ASAP7_75t_L``
+     - 1
+   * - ``spare_NN_flop``
+     - ``SDFHx1_ASAP7_75t_L``
+     - 1
+   * - ``tie_spare_NN_gates``, ``tie_spare_NN_flop``
+     - ``TIELOx1_ASAP7_75t_L``
+     - 2
+
+The spare cells take 49.0 um2 and their 80 tie cells 3.5 um2, and both
+count in the standard-cell area. Every input is tied low, the ten gates of a
+cluster through one tie cell and the flop through the other, and every output
+is open. The gates and both tie cells are dont_touch, and so are the two tie
+nets. The flop is not, because the tree builder stops on a dont_touch flop.
+Its clock, data, scan input and scan enable are tied low, so it belongs to no
+scan chain and takes no clock power. The static timing reports list its clock
+pin as unclocked. No functional path starts or ends at a spare.
+
+Using a spare
+~~~~~~~~~~~~~
+
+A metal-only fix keeps every cell where it is and every front-end layer as
+it is, and changes only the metal and via layers. The cell pins are on M1,
+and the signal routing is on M2 to M7.
+
+- Pick the nearest cluster that holds the cells the fix needs. The cells are
+  found by name (``spare_*``).
+- Take each input that the fix uses off its tie net, and connect it to the
+  new driver net. The tie cell stays in place for the other inputs.
+- Connect the output to the load pins, after taking those pins off their old
+  net.
+- Route only the nets whose pins changed, with the wiring of every other net
+  held, then check timing at both corners and run DRC and LVS on the new GDS.
+
+A spare flop needs a clock before it can hold state. Its clock pin is
+connected to the nearest ``clk`` leaf net of the tree, which adds one load
+to that leaf and moves its skew by a little, so hold at the new flop must be
+checked. Its scan enable stays tied low unless the fix also puts it on a
+chain, in which case it is connected to ``scan_en`` and its scan input and
+output are spliced into the nearest chain, and the chain length stays within
+400. A flop left off the chains is not tested by scan.
 
 Hand-off views
 --------------

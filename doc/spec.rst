@@ -300,16 +300,23 @@ ungated bank would have written back to itself.
 
 The macros' gates leave the tree before it is built, as the macros' clock
 pins did in 1.0. Each gate then sits beside its macro's clock pin, behind a
-buffer of its own that is fed from the net above the nearest register leaf,
-so that the macro is clocked at about the depth of the register leaves. The
-flow sizes these gates up to ICGx8DC, because a macro's clock pin takes
-25 fF (run r14). The
+buffer of its own. A register file's buffer is fed from the net above the
+nearest register leaf, so that the register file is clocked at about the
+depth of the register leaves. From release 1.3 the snapshot macros are
+clocked early instead: their buffers hang on two spine buffers, one for each
+half of the macro rows, fed from the ungated tree at least 155 ps ahead of
+the register mean at FF, so that their write data need no hold buffers
+(doc/release_1_3.rst). The flow sizes these gates up to ICGx8DC, because a
+macro's clock pin takes 25 fF (run r14). The
 other 189 gates are placed by the placer beside their flops, and the tree
 builder balances them against the ungated registers. There are 204 gates in
 all at ``NUM_PREGS`` 320. Port banks (S1, S5, writeback, retire and flush registers) stay on
 the ungated tree, so that every port register hangs on one balanced tree
-(review finding R11). Each scan chain starts and ends on an ungated flop
-where it holds one, because the chain ends are port registers in capture.
+(review finding R11). The chain ends are port registers in capture. Up to
+release 1.2 each chain started and ended on an ungated flop where it held
+one. From release 1.3 the first and last flops are the chain's latest and
+earliest within 30 ps of the mean arrival at FF, so that no shift hop
+captures late.
 
 The S1 entries are not gated, although they change in 99% of cycles, since
 an empty entry loads the decode pins every cycle so that the late

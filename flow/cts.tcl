@@ -55,18 +55,78 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
     -dont_use_dummy_load \
     -sink_clustering_enable -repair_clock_nets
 
-# MACRO GATES ON THE REGISTER TREE
-# Each macro gate gets a buffer of its own beside it, fed from the net that
-# feeds the nearest leaf buffer, so that it sits at the depth of the register
-# leaves. Hung straight on a leaf, seven snapshot macros shared one net and
-# were clocked 176 ps after its buffer, which broke hold at their data pins
-# by 139 ps. Hung on that net without the buffer, a gate 60 um away saw a
-# clock slew of 158 ps.
+# SMALL GATED TREES
+# The tree builder gives every register gate a root buffer and two leaf
+# buffers, also where the gate clocks only 8 to 16 flops (180 gates in run
+# r18). Up to 16 flops, the leaf buffers are removed and the flops hang on
+# the root buffer. In r18's trial that removed 360 BUFx12 and took 78 um2
+# off the tree stage, for 76 more hold buffers and the same setup slack.
+set flattened 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set gate_net [[$inst findITerm GCLK] getNet]
+    if {$gate_net eq "NULL"} {
+        continue
+    }
+    set loads [lmap iterm [$gate_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1 || ![string match clkbuf* [[[lindex $loads 0] getInst] getName]]} {
+        continue
+    }
+    set root_net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+    set leaf_buffers {}
+    set sinks {}
+    set plain 1
+    foreach iterm [$root_net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set leaf [$iterm getInst]
+        if {![string match clkbuf* [$leaf getName]]} {
+            set plain 0
+            break
+        }
+        lappend leaf_buffers $leaf
+        foreach sink [[[$leaf findITerm Y] getNet] getITerms] {
+            if {[$sink isInputSignal]} {
+                if {![is_register [$sink getInst]]} {
+                    set plain 0
+                }
+                lappend sinks $sink
+            }
+        }
+    }
+    if {!$plain || [llength $sinks] > 16 || ![llength $leaf_buffers]} {
+        continue
+    }
+    foreach sink $sinks {
+        $sink disconnect
+        $sink connect $root_net
+    }
+    foreach leaf $leaf_buffers {
+        set leaf_net [[$leaf findITerm Y] getNet]
+        odb::dbInst_destroy $leaf
+        odb::dbNet_destroy $leaf_net
+    }
+    incr flattened [llength $leaf_buffers]
+}
+puts "cts: $flattened leaf buffers removed below small register gates"
+
+# MACRO GATES ON THE TREE
+# Each free-list register file's gate gets a buffer of its own beside it, fed
+# from the net that feeds the nearest leaf buffer, so that it sits at the
+# depth of the register leaves. Hung straight on a leaf, seven snapshot macros
+# shared one net and were clocked 176 ps after its buffer, which broke hold at
+# their data pins by 139 ps. Hung on that net without the buffer, a gate 60 um
+# away saw a clock slew of 158 ps.
 set dbu [$block getDbUnitsPerMicron]
 set leaves {}
+set tree_nets {}
 set pending [list [[$block findBTerm clk] getNet]]
 while {[llength $pending]} {
     set pending [lassign $pending net]
+    lappend tree_nets $net
     set clocks_registers 0
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} {
@@ -93,21 +153,113 @@ while {[llength $pending]} {
     }
 }
 
+# SNAPSHOT MACRO SPINES
+# At the leaf depth the snapshot macros were clocked 91 ps after the flops
+# that launch their write data (run r18 trial), and 2,583 of 4,884 hold
+# buffers stood on their 308 data pins, which need 50 ps of hold. Their write
+# data and gate enables had 356 and 283 ps of setup slack at SS, so they are
+# clocked early instead, from two spines, one for each half of the macro rows.
+# Each spine buffer is fed from the ungated tree net nearest to it whose fast-corner
+# arrival is at most the register mean less 80 ps and the 75 ps of spine,
+# buffer, gate and pin below it. The register files keep the leaf depth,
+# because their write data have only 129 ps of setup slack.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc flow/renamer.sdc
+lassign [::clock_arrival::measure clk] - - clock_means
+set spine_target [expr {[dict get $clock_means fast] * 1e12 - 80.0 - 75.0}]
+set taps {}
+foreach net $tree_nets {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set driver [$iterm getInst]
+        set pin [sta::find_pin [$driver getName]/Y]
+        if {$pin eq "NULL" || $pin eq ""} {
+            error "cts: no timing pin for [$driver getName]/Y"
+        }
+        set arrival [expr {[dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk fast] * 1e12}]
+        if {$arrival <= $spine_target} {
+            lappend taps [list $net {*}[$driver getLocation] $arrival]
+        }
+    }
+}
+if {![llength $taps]} {
+    error "cts: no tree net arrives by [format %.1f $spine_target] ps at the fast corner for the snapshot spines"
+}
+puts [format "cts: %d tree nets arrive by %.1f ps at the fast corner" [llength $taps] $spine_target]
+
+set snapshot_gates {}
+foreach entry $macro_gates {
+    if {[[[[lindex $entry 1] getInst] getMaster] getName] eq "fakeram7_64x28"} {
+        lappend snapshot_gates $entry
+    }
+}
+set spine_x [lsort -integer [lmap entry $snapshot_gates {lindex [[[lindex $entry 1] getInst] getLocation] 0}]]
+set spine_split [lindex $spine_x [expr {[llength $spine_x] / 2}]]
 set macro_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set spines {}
+foreach half {west east} {
+    set members {}
+    foreach entry $snapshot_gates {
+        set macro_x [lindex [[[lindex $entry 1] getInst] getLocation] 0]
+        if {($half eq "west") == ($macro_x < $spine_split)} {
+            lappend members $entry
+        }
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach entry $members {
+        set box [[lindex $entry 1] getBBox]
+        incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set x [expr {$sum_x / [llength $members]}]
+    set y [expr {$sum_y / [llength $members]}]
+    set tap ""
+    set best_distance inf
+    foreach candidate $taps {
+        lassign $candidate net tap_x tap_y arrival
+        set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+        if {$distance < $best_distance} {
+            set tap $candidate
+            set best_distance $distance
+        }
+    }
+    set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_spine_$half]
+    set net [odb::dbNet_create $block clknet_macro_spine_$half]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [lindex $tap 0]
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    foreach entry $members {
+        dict set spines [[lindex $entry 0] getName] $net
+    }
+    puts [format "cts: %s snapshot spine of %d macros on %s (%.1f ps at the fast corner), %.1f um away" $half \
+        [llength $members] [[lindex $tap 0] getName] [lindex $tap 3] [expr {$best_distance / double($dbu)}]]
+}
+
 foreach entry $macro_gates {
     lassign $entry gate iterm
     set inst [$iterm getInst]
     set box [$iterm getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set parent ""
-    set best_distance inf
-    foreach leaf $leaves {
-        lassign $leaf net leaf_x leaf_y
-        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-        if {$distance < $best_distance} {
-            set parent $net
-            set best_distance $distance
+    if {[dict exists $spines [$gate getName]]} {
+        set parent [dict get $spines [$gate getName]]
+        set best_distance 0
+    } else {
+        set parent ""
+        set best_distance inf
+        foreach leaf $leaves {
+            lassign $leaf net leaf_x leaf_y
+            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$distance < $best_distance} {
+                set parent $net
+                set best_distance $distance
+            }
         }
     }
 
@@ -170,9 +322,11 @@ repair_design -slew_margin 20 -cap_margin 20
 
 # TIMING REPAIR
 # Setup is repaired at the slow corner and hold at the fast one in the same
-# session. Hold gets 10 ps of margin, because routing and the signoff's own
-# extraction move it by a few ps at the fast corner.
-repair_timing -setup_margin 0 -hold_margin 10 -verbose
+# session. Hold gets 5 ps of margin. With 10 ps in release 1.1, the repaired
+# paths gained a median 24 ps of hold slack once extracted, and 1,738 of its
+# 5,421 hold buffers were beyond what a 5 ps margin needs. The ECO stage
+# repairs hold again on extracted wires with its own 5 ps margin.
+repair_timing -setup_margin 0 -hold_margin 5 -verbose
 
 # The repair buffers join the supply nets here, as in placement.
 global_connect

@@ -96,19 +96,39 @@ foreach inst [$block getInsts] {
 puts "eco: [llength $changed] cells added, resized or moved"
 
 # ROUTES
-# Every signal wire is rerouted from the kept global routes once any cell has
-# changed. Rerouting only the touched nets stopped the router three times
-# with DRT-1231 on a scan input that the ECO had not touched (runs r08 and
-# r10), and the router's incremental passes still sweep the whole block.
-set nets 0
-if {[llength $changed]} {
-    foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr nets
+# Only the nets of new, moved and resized cells are routed again. A swap to
+# another threshold voltage keeps the footprint and pin shapes, so its nets
+# stand. Releases 1.0 and 1.1 rerouted every signal wire (112 minutes in run
+# r15), because rerouting only the touched nets stopped the router with
+# DRT-1231 on a scan input that the ECO had not touched (runs r08 and r10).
+# Such a stop now routes that cell's nets again, twice at most, as the
+# release 1.2 ECO did. The clock nets keep their spacing rule.
+proc footprint {master} {
+    regsub {_ASAP7_75t_(R|L|SL)$} $master {} stem
+    return $stem
+}
+set routed_again {}
+foreach inst $changed {
+    set name [$inst getName]
+    if {[dict exists $before $name]} {
+        lassign [dict get $before $name] old_master old_x old_y
+        if {[footprint $old_master] eq [footprint [[$inst getMaster] getName]] && [list $old_x $old_y] eq [$inst getLocation]} {
+            continue
+        }
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
+            dict set routed_again [$net getName] $net
         }
     }
 }
+dict for {name net} $routed_again {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+set nets [dict size $routed_again]
 puts "eco: $nets nets rerouted"
 global_route -end_incremental -congestion_report_file $reports/5_2_eco_congestion.rpt
 
@@ -116,7 +136,26 @@ global_route -end_incremental -congestion_report_file $reports/5_2_eco_congestio
 # With no net touched the routing stands as it is, and the router is not run.
 if {$nets} {
     set_thread_count 8
-    detailed_route -output_drc $reports/5_2_eco_drc.rpt -verbose 1
+    for {set attempt 1} {1} {incr attempt} {
+        if {![catch {detailed_route -output_drc $reports/5_2_eco_drc.rpt -verbose 1} message]} {
+            break
+        }
+        if {$attempt > 2 || ![regexp {Pin (\S+)/\S+ does not have access point} $message -> inst_name]} {
+            error "eco: detailed routing stopped: $message"
+        }
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            error "eco: detailed routing stopped on $inst_name, which is not in the database"
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr nets
+            }
+        }
+        puts "eco: DRT-1231 on $inst_name, its nets routed again"
+    }
 }
 
 write_db $results/5_2_eco.odb

@@ -50,7 +50,7 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.v $(call hashed,pins/re
 # PLACEMENT AND SCAN CHAINS
 place: $(FLOW_RESULTS)/3_place.odb
 
-$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(call hashed,flow/load.tcl flow/place.tcl flow/scan_stitch.tcl \
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(call hashed,flow/load.tcl flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl \
 		flow/layout_image.py flow/unit_image.py flow/renamer.sdc constraints/func.sdc)
 	$(OPENROAD_RUN) flow/place.tcl 2>&1 | tee $(FLOW_LOGS)/3_place.log
 	python3 flow/layout_image.py $(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/3_place.png

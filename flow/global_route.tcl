@@ -24,7 +24,8 @@ report_summary "global route"
 # moved hold at the snapshot macros' data pins from +10 to -61 ps in one
 # pass, so the repair is repeated on the new routes, three rounds at most.
 # Slew keeps the 20% margin of placement, which covers the gap between
-# global and extracted routes that run r07 showed.
+# global and extracted routes that run r07 showed. Hold keeps the tree
+# stage's 5 ps margin.
 # Detailed routing starts only when setup is within 25 ps and hold within
 # 5 ps. The router gains about 20 ps of setup on this kit, and the ECO
 # stage takes the last hold misses.
@@ -35,7 +36,7 @@ foreach inst [$block getInsts] {
 }
 for {set round 1} {$round <= 3} {incr round} {
     repair_design -slew_margin 20 -cap_margin 20
-    repair_timing -setup_margin 0 -hold_margin 10 -verbose
+    repair_timing -setup_margin 0 -hold_margin 5 -verbose
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt

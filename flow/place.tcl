@@ -25,8 +25,9 @@ foreach inst [$block getInsts] {
 }
 write_db $results/3_1_place_gp.odb
 
-# SCAN CHAINS
+# SCAN CHAINS AND SPARE CELLS
 source flow/scan_stitch.tcl
+source flow/spares.tcl
 estimate_parasitics -placement
 
 # PORT BUFFERS AND REPAIR
@@ -49,11 +50,21 @@ check_placement -verbose
 
 # CONSTRAINTS
 # Every endpoint must be constrained. check_setup only reports, so its
-# findings stop the flow here.
+# findings stop the flow here. The spare flops' clock pins are tied low, so
+# they are the only unclocked register pins that may be listed.
 estimate_parasitics -placement
 utl::redirectStringBegin
-check_setup -verbose
+check_setup -verbose -unconstrained_endpoints -multiple_clock -no_input_delay -loops -generated_clocks
 set setup_findings [string trim [utl::redirectStringEnd]]
+utl::redirectStringBegin
+check_setup -verbose -no_clock
+foreach line [split [string trim [utl::redirectStringEnd]] \n] {
+    if {![regexp {^Warning: There (is|are) [0-9]+ unclocked register/latch pins?\.$} $line]
+            && ![regexp {^  spare_[0-9]+_flop/CLK$} $line]} {
+        append setup_findings \n $line
+    }
+}
+set setup_findings [string trim $setup_findings]
 if {$setup_findings ne ""} {
     puts $setup_findings
     error "check_setup is not clean"

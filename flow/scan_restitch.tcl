@@ -28,10 +28,11 @@ proc is_buffer {inst} {
 }
 
 # SCAN FLOPS BY CLOCK LEAF
+# Spare flops (spare_*) have a tied clock and join no chain.
 set domains {clk {} reg_clk {}}
 set flop_count 0
 foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
         continue
     }
     set name [string map {\\ {}} [$inst getName]]
@@ -154,10 +155,12 @@ puts [format "scan: on entry %d leaf changes, %d hops captured over 5 ps later, 
 # NEW ORDER
 # Leaf groups are sorted west to east by their mean x and cut into chains of
 # equal count, so a group at a cut is shared by two chains. Within a chain the
-# groups run from the latest clock arrival to the earliest, and the flops of
-# a group follow a nearest-neighbour path. A shift hop then never captures on
-# a later clock than it launches on, and needs a hold buffer only where the
-# derates on the unshared part of the tree outweigh the clock to QN delay.
+# flops run from the latest clock arrival to the earliest in bins of 2 ps, and
+# the flops of a bin follow a nearest-neighbour path. A shift hop then never
+# captures more than 2 ps later than it launches at the fast corner, and
+# needs a hold buffer only where the derates on the unshared part of the
+# tree outweigh the clock to QN delay. Ordered by the mean of each leaf
+# group, 13 hops captured 5 to 13.6 ps later (run r18).
 proc nearest_path {flops x y} {
     set path {}
     while {[llength $flops]} {
@@ -186,66 +189,35 @@ proc first_stage {inst} {
     return [string match *.meta* [$inst getName]]
 }
 
-# Chain ends are port registers in capture, so they must hang on the
-# ungated tree with the other port banks.
-proc gated {inst} {
-    set net [[$inst findITerm CLK] getNet]
-    while {$net ne "NULL"} {
-        set driver [net_driver $net]
-        if {$driver eq ""} {
-            return 0
+# Chain ends are port registers in capture, so their clock must lie near the
+# mean arrival that the scan port budgets count from. Releases 1.1 and 1.2
+# moved an ungated flop to each end. The last hop then ran from the chain's
+# earliest flops, up to 40 ps ahead of the ungated tree, to that flop, in 21
+# of 23 chains. Each end is now the chain's latest (first end) or earliest
+# (last end) flop within 30 ps of the mean at the fast corner, so that
+# neither end hop captures late.
+proc place_end {order end mean} {
+    set best ""
+    set index 0
+    foreach flop $order {
+        set arrival [lindex $flop 3]
+        if {![first_stage [lindex $flop 0]] && abs($arrival - $mean) <= 30.0} {
+            if {$best eq "" || ($end eq "first" ? $arrival > [lindex $order $best 3] : $arrival < [lindex $order $best 3])} {
+                set best $index
+            }
         }
-        set master [[$driver getMaster] getName]
-        if {[string match ICG* $master]} {
-            return 1
-        }
-        if {![string match BUF* $master] && ![string match *INV* $master]} {
-            return 0
-        }
-        set net [[$driver findITerm A] getNet]
+        incr index
     }
-    return 0
-}
-
-proc move_end {order end ungated} {
-    set position [expr {$end eq "first" ? 0 : [llength $order] - 1}]
-    set step [expr {$end eq "first" ? 1 : -1}]
-    for {set index $position} {$index >= 0 && $index < [llength $order]} {incr index $step} {
-        set inst [lindex $order $index 0]
-        if {![first_stage $inst] && (!$ungated || ![gated $inst])} {
-            break
-        }
+    if {$best eq ""} {
+        error "scan: a chain of [llength $order] flops holds no flop within 30 ps of the mean arrival for its $end end"
     }
-    if {$index < 0 || $index >= [llength $order]} {
-        return ""
-    }
-    if {$index != $position} {
-        set moved [lindex $order $index]
-        set order [lreplace $order $index $index]
-        if {$end eq "first"} {
-            set order [linsert $order 0 $moved]
-        } else {
-            lappend order $moved
-        }
-    }
-    return $order
-}
-
-# A chain whose flops are all gated keeps a gated end.
-proc place_end {order end} {
-    set moved [move_end $order $end 1]
-    if {$moved ne ""} {
-        return $moved
-    }
-    puts "scan: a chain of [llength $order] flops holds no ungated flop for its $end end"
-    set moved [move_end $order $end 0]
-    if {$moved eq ""} {
-        error "scan: a chain holds only synchronizer first stages"
-    }
-    return $moved
+    set moved [lindex $order $best]
+    set order [lreplace $order $best $best]
+    return [expr {$end eq "first" ? [linsert $order 0 $moved] : [concat $order [list $moved]]}]
 }
 
 proc order_chains {flops chains start_x start_y} {
+    set mean [expr {[tcl::mathop::+ {*}[lmap flop $flops {lindex $flop 3}]] / [llength $flops]}]
     set groups {}
     foreach flop $flops {
         dict lappend groups [lindex $flop 4] $flop
@@ -266,29 +238,21 @@ proc order_chains {flops chains start_x start_y} {
     for {set chain 0} {$chain < $chains} {incr chain} {
         set first [expr {$chain * $count / $chains}]
         set last [expr {($chain + 1) * $count / $chains - 1}]
-        set members {}
+        set bins {}
         foreach flop [lrange $sorted $first $last] {
-            dict lappend members [lindex $flop 4] $flop
-        }
-        set ranked {}
-        dict for {leaf group} $members {
-            set sum 0.0
-            foreach flop $group {
-                set sum [expr {$sum + [lindex $flop 3]}]
-            }
-            lappend ranked [list [expr {$sum / [llength $group]}] $group]
+            dict lappend bins [expr {int(floor([lindex $flop 3] / 2.0))}] $flop
         }
         set order {}
         set x $start_x
         set y $start_y
-        foreach entry [lsort -real -decreasing -index 0 $ranked] {
-            set path [nearest_path [lindex $entry 1] $x $y]
+        foreach bin [lsort -integer -decreasing [dict keys $bins]] {
+            set path [nearest_path [dict get $bins $bin] $x $y]
             lappend order {*}$path
             lassign [lindex $path end] - x y
         }
 
-        set order [place_end $order first]
-        set order [place_end $order last]
+        set order [place_end $order first $mean]
+        set order [place_end $order last $mean]
         lappend result $order
     }
     return $result

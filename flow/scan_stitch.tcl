@@ -32,9 +32,10 @@ proc clock_root {net} {
     return ""
 }
 
+# Spare flops (spare_*) have a tied clock and join no chain.
 set domains {clk {} reg_clk {}}
 foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
         continue
     }
     set root [clock_root [[$inst findITerm CLK] getNet]]

@@ -268,10 +268,10 @@ foreach net {VDD VSS} {
 # SCAN CHAINS
 # Each chain runs from scan_in[i] through SI and QN to scan_out[i], within
 # at most 400 flops, not ending on a synchronizer's first
-# stage. Every SDFH flop is on exactly one chain.
+# stage. Every SDFH flop but the spares is on exactly one chain.
 set scan_flops 0
 foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
         incr scan_flops
     }
 }

@@ -2,8 +2,6 @@
 # Runs after the whole sign-off, on the final database and netlist.
 set -uo pipefail
 cd "$(dirname "$0")/.."
-# The ECO of release 1.2 runs the same checks on its own database and on
-# the patched copy of the sources.
 results=${CHECK_RESULTS:-build/renamer}
 placed=${CHECK_PLACED:-$results/3_place.odb}
 sources=${CHECK_SOURCES:-.}
@@ -36,6 +34,14 @@ step slvt python3 scripts/cell_list.py slvt build/cell_list $results/6_final.odb
 
 # OUTLINE, UTILIZATION, MACROS, PINS, LAYERS AND CHAINS
 step floorplan make --no-print-directory check-floorplan CHECK_DB=$results/6_final.odb
+
+# SPARE CELLS, HOLD BUFFERS AND SCAN HOPS
+step spares env DESIGN_DB=$results/6_final.odb \
+    openroad -threads 1 -no_init -no_splash -exit scripts/check_spares.tcl
+step hold_buffers env DESIGN_DB=$results/6_final.odb \
+    openroad -threads 1 -no_init -no_splash -exit scripts/check_hold_buffers.tcl
+step scan_hops env DESIGN_DB=$results/6_final.odb DESIGN_SPEF=$results/6_final.spef REPORTS_DIR=$logs \
+    timeout 1800 openroad -threads 4 -no_init -no_splash -exit scripts/check_scan_hops.tcl
 
 # SIMULATIONS
 step scan bash tests/scan/shift_sim.sh $results/6_final.odb

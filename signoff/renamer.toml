@@ -47,12 +47,20 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
-# POWER GOALS OF RELEASE 1.1
+# POWER GOALS OF RELEASES 1.1 TO 1.3
 # 15% below release 1.0's 88.1 mW on the workload, and 10% below its 25.1 mW
 # of clock, register and logic power (run r12).
 [[goal]]
 figure = "power_mw"
 max = 75.0
+
+# AREA GOAL OF RELEASE 1.3
+# Standard cells as the placement check counts them (macros, taps and fill
+# apart), spare cells included: 4.8% below release 1.2's 10,507.6 um2 (run
+# r17).
+[[goal]]
+figure = "cell_area_um2"
+max = 10000.0
 
 [[goal]]
 figure = "logic_power_mw"

@@ -120,9 +120,14 @@ proc clock_root {net} {
     return [list "" 0]
 }
 
+# Spare flops (spare_*) have tied inputs and belong to no chain.
+proc chain_flop {inst} {
+    return [expr {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]}]
+}
+
 set scan_flops 0
 foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {[chain_flop $inst]} {
         incr scan_flops
     }
 }
@@ -221,7 +226,7 @@ set chained [dict size $chain_of]
 if {$chained != $scan_flops} {
     set missing {}
     foreach inst [$block getInsts] {
-        if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $chain_of [$inst getName]]} {
+        if {[chain_flop $inst] && ![dict exists $chain_of [$inst getName]]} {
             lappend missing [$inst getName]
         }
     }
