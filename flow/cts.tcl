@@ -113,6 +113,110 @@ foreach inst [$block getInsts] {
 }
 puts "cts: $flattened leaf buffers removed below small register gates"
 
+# REGISTER TREE DELAY
+# The builder delays the ungated register tree by a chain of buffers to
+# balance it against the gated branches, and the leaf buffers removed above
+# make those branches earlier still. In run r18 the ungated port registers
+# were then clocked 14.9 ps after the mean arrival at FF that their input
+# delays count from, and 1,657 of 2,718 hold buffers at global route stood
+# behind input ports. The chain is shortened from its lower end until the
+# port registers of the ungated tree are clocked no later than the mean at
+# FF. In r18's trial that took two buffers and left 1,209 hold buffers after
+# the tree stage's repair, against 2,500.
+proc ungated_registers {block} {
+    set found {}
+    set pending [list [[$block findBTerm clk] getNet]]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[string match BUF* [[$inst getMaster] getName]]} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} {
+                    lappend pending $output
+                }
+            } elseif {[is_register $inst]} {
+                dict set found [string map {\\ {}} [$inst getName]] 1
+            }
+        }
+    }
+    return $found
+}
+
+proc port_register_lateness {block} {
+    estimate_parasitics -placement
+    set ungated [ungated_registers $block]
+    set ports {}
+    foreach name [port_registers $block] {
+        if {[dict exists $ungated $name]} {
+            dict set ports $name 1
+        }
+    }
+    set sum 0.0
+    set count 0
+    set port_sum 0.0
+    set port_count 0
+    dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+        set time [expr {[dict get $corners fast] * 1e12}]
+        set sum [expr {$sum + $time}]
+        incr count
+        if {[dict exists $ports [string map {\\ {}} [sta::get_full_name [$pin instance]]]]} {
+            set port_sum [expr {$port_sum + $time}]
+            incr port_count
+        }
+    }
+    return [expr {$port_sum / $port_count - $sum / $count}]
+}
+
+set ::clock_tree_built 1
+read_sdc flow/renamer.sdc
+set_propagated_clock [all_clocks]
+set tree_root ""
+foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+        set tree_root [$iterm getInst]
+    }
+}
+set trimmed 0
+for {set round 0} {$round < 6} {incr round} {
+    set lateness [port_register_lateness $block]
+    puts [format "cts: ungated port registers %.1f ps after the mean at the fast corner" $lateness]
+    if {$lateness <= 0.0} {
+        break
+    }
+    # The lowest delay buffer of the chain drives the ungated tree's root.
+    set lowest ""
+    foreach inst [$block getInsts] {
+        if {[string match delaybuf_* [$inst getName]]} {
+            set output [[$inst findITerm Y] getNet]
+            foreach iterm [$output getITerms] {
+                if {[$iterm isInputSignal] && [string match clkbuf_regs_* [[$iterm getInst] getName]]} {
+                    set lowest $inst
+                }
+            }
+        }
+    }
+    if {$lowest eq ""} {
+        puts "cts: no delay buffer left above the register tree"
+        break
+    }
+    set input [[$lowest findITerm A] getNet]
+    set output [[$lowest findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $input
+        }
+    }
+    odb::dbInst_destroy $lowest
+    odb::dbNet_destroy $output
+    incr trimmed
+}
+puts "cts: $trimmed delay buffers removed above the register tree"
+
 # MACRO GATES ON THE TREE
 # Each free-list register file's gate gets a buffer of its own beside it, fed
 # from the net that feeds the nearest leaf buffer, so that it sits at the
@@ -159,10 +263,12 @@ while {[llength $pending]} {
 # buffers stood on their 308 data pins, which need 50 ps of hold. Their write
 # data and gate enables had 356 and 283 ps of setup slack at SS, so they are
 # clocked early instead, from two spines, one for each half of the macro rows.
-# Each spine buffer is fed from the ungated tree net nearest to it whose fast-corner
-# arrival is at most the register mean less 80 ps and the 75 ps of spine,
-# buffer, gate and pin below it. The register files keep the leaf depth,
-# because their write data have only 129 ps of setup slack.
+# Each spine buffer is fed from the ungated tree net nearest to it whose
+# arrival at FF lies within 20 ps before the register mean less 80 ps and the
+# 75 ps of spine, buffer, gate and pin below it. With no lower bound, one
+# spine took a net 38 ps earlier than the other (run r18). The register
+# files keep the leaf depth, because their write data have only 129 ps of
+# setup slack.
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc flow/renamer.sdc
@@ -180,15 +286,15 @@ foreach net $tree_nets {
             error "cts: no timing pin for [$driver getName]/Y"
         }
         set arrival [expr {[dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk fast] * 1e12}]
-        if {$arrival <= $spine_target} {
+        if {$arrival <= $spine_target && $arrival >= $spine_target - 20.0} {
             lappend taps [list $net {*}[$driver getLocation] $arrival]
         }
     }
 }
 if {![llength $taps]} {
-    error "cts: no tree net arrives by [format %.1f $spine_target] ps at the fast corner for the snapshot spines"
+    error "cts: no tree net arrives within 20 ps before [format %.1f $spine_target] ps at the fast corner for the snapshot spines"
 }
-puts [format "cts: %d tree nets arrive by %.1f ps at the fast corner" [llength $taps] $spine_target]
+puts [format "cts: %d tree nets arrive within 20 ps before %.1f ps at the fast corner" [llength $taps] $spine_target]
 
 set snapshot_gates {}
 foreach entry $macro_gates {
@@ -196,17 +302,17 @@ foreach entry $macro_gates {
         lappend snapshot_gates $entry
     }
 }
-set spine_x [lsort -integer [lmap entry $snapshot_gates {lindex [[[lindex $entry 1] getInst] getLocation] 0}]]
-set spine_split [lindex $spine_x [expr {[llength $spine_x] / 2}]]
+set snapshot_gates [lsort -command {apply {{a b} {
+    expr {[lindex [[[lindex $a 1] getInst] getLocation] 0] - [lindex [[[lindex $b 1] getInst] getLocation] 0]}
+}}} $snapshot_gates]
+set west_count [expr {([llength $snapshot_gates] + 1) / 2}]
 set macro_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set spines {}
 foreach half {west east} {
-    set members {}
-    foreach entry $snapshot_gates {
-        set macro_x [lindex [[[lindex $entry 1] getInst] getLocation] 0]
-        if {($half eq "west") == ($macro_x < $spine_split)} {
-            lappend members $entry
-        }
+    if {$half eq "west"} {
+        set members [lrange $snapshot_gates 0 [expr {$west_count - 1}]]
+    } else {
+        set members [lrange $snapshot_gates $west_count end]
     }
     set sum_x 0
     set sum_y 0

@@ -2,15 +2,16 @@ set max_chain 400
 set core_chains 23
 
 # CLOCK ARRIVALS
-# Hold is repaired at the fast corner, so its arrivals order the chains. The
-# SDC is read again after this script, which sets the clocks once more.
+# Arrivals at both corners order the chains, because gated and ungated
+# branches scale differently between them. The SDC is read again after this
+# script, which sets the clocks once more.
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
 set arrivals {}
 dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
     dict for {pin corners} $pins {
         set name [string map {\\ {}} [sta::get_full_name [$pin instance]]]
-        dict set arrivals $name [list $clock [expr {[dict get $corners fast] * 1e12}]]
+        dict set arrivals $name [list $clock [expr {[dict get $corners fast] * 1e12}] [expr {[dict get $corners slow] * 1e12}]]
     }
 }
 
@@ -39,7 +40,7 @@ foreach inst [$block getInsts] {
     if {![dict exists $arrivals $name]} {
         error "scan: $name has no clock arrival"
     }
-    lassign [dict get $arrivals $name] clock arrival
+    lassign [dict get $arrivals $name] clock arrival slow_arrival
     if {![dict exists $domains $clock]} {
         error "scan: $name is clocked by $clock, not by clk or reg_clk"
     }
@@ -50,7 +51,7 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    dict lappend domains $clock [list $inst $x $y $arrival [$leaf getName]]
+    dict lappend domains $clock [list $inst $x $y $arrival [$leaf getName] $slow_arrival]
     incr flop_count
 }
 set clk_flops [dict get $domains clk]
@@ -89,27 +90,30 @@ for {set chain 0} {$chain <= $core_chains} {incr chain} {
     }
 }
 
-# Leaf changes, late captures and hop length
+# Leaf changes, late captures at each corner and hop length
 proc hop_summary {chains} {
     set leaf_changes 0
-    set later 0
-    set worst 0.0
+    set later {0 0}
+    set worst {0.0 0.0}
     set length 0.0
     foreach chain $chains {
         for {set position 1} {$position < [llength $chain]} {incr position} {
-            lassign [lindex $chain [expr {$position - 1}]] - launch_x launch_y launch leaf_from
-            lassign [lindex $chain $position] - capture_x capture_y capture leaf_to
-            if {$leaf_from ne $leaf_to} {
+            set launch [lindex $chain [expr {$position - 1}]]
+            set capture [lindex $chain $position]
+            if {[lindex $launch 4] ne [lindex $capture 4]} {
                 incr leaf_changes
             }
-            if {$capture - $launch > 5.0} {
-                incr later
+            foreach index {3 5} corner {0 1} {
+                set late [expr {[lindex $capture $index] - [lindex $launch $index]}]
+                if {$late > 5.0} {
+                    lset later $corner [expr {[lindex $later $corner] + 1}]
+                }
+                lset worst $corner [expr {max([lindex $worst $corner], $late)}]
             }
-            set worst [expr {max($worst, $capture - $launch)}]
-            set length [expr {$length + abs($capture_x - $launch_x) + abs($capture_y - $launch_y)}]
+            set length [expr {$length + abs([lindex $capture 1] - [lindex $launch 1]) + abs([lindex $capture 2] - [lindex $launch 2])}]
         }
     }
-    return [list $leaf_changes $later $worst $length]
+    return [list $leaf_changes {*}$later {*}$worst $length]
 }
 
 # CHAINS ON ENTRY
@@ -148,19 +152,22 @@ if {$old_count != $flop_count} {
     error "scan: the chains on entry hold $old_count of $flop_count scan flops"
 }
 set dbu [$block getDbUnitsPerMicron]
-lassign [hop_summary $old_chains] leaf_changes later worst length
-puts [format "scan: on entry %d leaf changes, %d hops captured over 5 ps later, worst %.1f ps, %.0f um of hops" \
-    $leaf_changes $later $worst [expr {$length / $dbu}]]
+lassign [hop_summary $old_chains] leaf_changes later_fast later_slow worst_fast worst_slow length
+puts [format "scan: on entry %d leaf changes, %d and %d hops captured over 5 ps later at FF and SS, worst %.1f and %.1f ps, %.0f um of hops" \
+    $leaf_changes $later_fast $later_slow $worst_fast $worst_slow [expr {$length / $dbu}]]
 
 # NEW ORDER
 # Leaf groups are sorted west to east by their mean x and cut into chains of
 # equal count, so a group at a cut is shared by two chains. Within a chain the
-# flops run from the latest clock arrival to the earliest in bins of 2 ps, and
-# the flops of a bin follow a nearest-neighbour path. A shift hop then never
-# captures more than 2 ps later than it launches at the fast corner, and
-# needs a hold buffer only where the derates on the unshared part of the
-# tree outweigh the clock to QN delay. Ordered by the mean of each leaf
-# group, 13 hops captured 5 to 13.6 ps later (run r18).
+# flops run from the latest clock arrival at SS to the earliest in bins of
+# 2 ps, and the flops of a bin follow a nearest-neighbour path. A shift hop
+# then never captures more than 2 ps later than it launches at SS, and needs
+# a hold buffer only where the derates on the unshared part of the tree
+# outweigh the clock to QN delay. Gated and ungated branches scale
+# differently between the corners, so no order suits both. Ordered by the
+# mean of each leaf group at FF, 13 hops captured 5 to 13.6 ps later at FF;
+# in 2 ps bins at FF, 2 and 45 hops were late at FF and SS, and in 2 ps bins
+# at SS, 9 and 1 (run r18).
 proc nearest_path {flops x y} {
     set path {}
     while {[llength $flops]} {
@@ -194,22 +201,25 @@ proc first_stage {inst} {
 # moved an ungated flop to each end. The last hop then ran from the chain's
 # earliest flops, up to 40 ps ahead of the ungated tree, to that flop, in 21
 # of 23 chains. Each end is now the chain's latest (first end) or earliest
-# (last end) flop within 30 ps of the mean at the fast corner, so that
-# neither end hop captures late.
-proc place_end {order end mean} {
+# (last end) flop at SS within 30 ps of the mean at FF and 50 ps at SS, so
+# that neither end hop captures late and the scan ports keep 12 ps of the
+# 62.5 ps port skew limit. Bounds of 20 ps at both corners left 25 and 20
+# late hops at FF and SS (run r18).
+proc place_end {order end means} {
+    lassign $means fast_mean slow_mean
     set best ""
     set index 0
     foreach flop $order {
-        set arrival [lindex $flop 3]
-        if {![first_stage [lindex $flop 0]] && abs($arrival - $mean) <= 30.0} {
-            if {$best eq "" || ($end eq "first" ? $arrival > [lindex $order $best 3] : $arrival < [lindex $order $best 3])} {
+        set arrival [lindex $flop 5]
+        if {![first_stage [lindex $flop 0]] && abs([lindex $flop 3] - $fast_mean) <= 30.0 && abs($arrival - $slow_mean) <= 50.0} {
+            if {$best eq "" || ($end eq "first" ? $arrival > [lindex $order $best 5] : $arrival < [lindex $order $best 5])} {
                 set best $index
             }
         }
         incr index
     }
     if {$best eq ""} {
-        error "scan: a chain of [llength $order] flops holds no flop within 30 ps of the mean arrival for its $end end"
+        error "scan: a chain of [llength $order] flops holds no flop near the mean arrival for its $end end"
     }
     set moved [lindex $order $best]
     set order [lreplace $order $best $best]
@@ -217,7 +227,7 @@ proc place_end {order end mean} {
 }
 
 proc order_chains {flops chains start_x start_y} {
-    set mean [expr {[tcl::mathop::+ {*}[lmap flop $flops {lindex $flop 3}]] / [llength $flops]}]
+    set means [lmap index {3 5} {expr {[tcl::mathop::+ {*}[lmap flop $flops {lindex $flop $index}]] / [llength $flops]}}]
     set groups {}
     foreach flop $flops {
         dict lappend groups [lindex $flop 4] $flop
@@ -240,7 +250,7 @@ proc order_chains {flops chains start_x start_y} {
         set last [expr {($chain + 1) * $count / $chains - 1}]
         set bins {}
         foreach flop [lrange $sorted $first $last] {
-            dict lappend bins [expr {int(floor([lindex $flop 3] / 2.0))}] $flop
+            dict lappend bins [expr {int(floor([lindex $flop 5] / 2.0))}] $flop
         }
         set order {}
         set x $start_x
@@ -251,8 +261,8 @@ proc order_chains {flops chains start_x start_y} {
             lassign [lindex $path end] - x y
         }
 
-        set order [place_end $order first $mean]
-        set order [place_end $order last $mean]
+        set order [place_end $order first $means]
+        set order [place_end $order last $means]
         lappend result $order
     }
     return $result
@@ -359,7 +369,7 @@ foreach chain $new_chains {
     incr chain_index
 }
 
-lassign [hop_summary $new_chains] leaf_changes later worst length
-puts [format "scan: restitched with %d leaf changes, %d hops captured over 5 ps later, worst %.1f ps, %.0f um of hops" \
-    $leaf_changes $later $worst [expr {$length / $dbu}]]
+lassign [hop_summary $new_chains] leaf_changes later_fast later_slow worst_fast worst_slow length
+puts [format "scan: restitched with %d leaf changes, %d and %d hops captured over 5 ps later at FF and SS, worst %.1f and %.1f ps, %.0f um of hops" \
+    $leaf_changes $later_fast $later_slow $worst_fast $worst_slow [expr {$length / $dbu}]]
 puts "scan: $flop_count flops in $chain_index chains, longest $longest, $removed_buffers buffers and $removed_nets nets removed"
