@@ -10,7 +10,10 @@ E16 come from the review of the release 1.2 ECO plan (doc/eco.rst), which
 worked each case through on the patched RTL in Verilator and Icarus, on
 single cells in OpenSTA and on release 1.1's synthesized netlist, without
 running the ECO stage. Rows E17 to E19 come from the ECO's runs r16 and
-r17. Later faults found by our own work get rows after these.
+r17. Rows A1 to A10 come from the review of the release 1.3 plan
+(doc/release_1_3.rst), which worked its cases on the tree-stage and
+global-route databases of run r18 with OpenSTA probes and recomputed its
+figures. Later faults found by our own work get rows after these.
 
 .. list-table::
    :header-rows: 1
@@ -404,3 +407,97 @@ r17. Later faults found by our own work get rows after these.
        showed.
      - sign-off ``parasitics``, ``power``, ``ir`` and ``frozen`` (run r17,
        third attempt)
+   * - A1
+     - The standard-cell area of the first base (run r18) was 10,063.9 um2
+       after the tree and 10,086.2 um2 at global route, spares included,
+       against the goal of 10,000. The plan's steps added up to 460.7 um2
+       where 560.1 um2 were needed.
+     - serious
+     - The delay chain above the ungated register tree is shortened until
+       its port registers are clocked no later than the mean at FF (two
+       buffers). In r18's trial that took the tree stage from 11,568 to
+       11,473 um2 of design area.
+     - sign-off goal ``cell_area_um2`` (open until the next full run)
+   * - A2
+     - The tree stage of r18 left 2,500 hold buffers and global routing
+       added 218, 2,718 against the goal of 2,500. 1,657 stood behind input
+       ports, whose registers the tree clocked 14.9 ps after the mean that
+       the input delays count from.
+     - serious
+     - The same shortening of the delay chain; 1,209 hold buffers after the
+       tree stage in r18's trial.
+     - project check ``hold_buffers`` (open until the next full run)
+   * - A3
+     - The chains ordered in 2 ps bins of FF arrival left 27 hops that
+       capture 5.1 to 11.8 ps later at SS (chain 3, position 27,
+       ``u_reg_port.g_counter[1].high_q[20]`` to ``s1_head_q[165]``), while
+       the re-stitch printed none, since it measured FF only.
+     - serious
+     - The bins follow the SS arrival, the re-stitch prints both corners,
+       and the ends lie within 30 ps of the mean at FF and 50 ps at SS. On
+       r18's trial database 9 and 1 hops stayed late at FF and SS (worst
+       7.8 and 16.6 ps), because gated and ungated branches scale
+       differently between the corners.
+     - project check ``scan_hops`` on the final database (open)
+   * - A4
+     - The spine tap had only an upper bound, so the west spine took a net
+       at 54.1 ps and the east one at 81.0 ps at FF. The west macros' gate
+       enables kept 70.8 ps of setup at SS, and a net 3.4 um further away
+       would have taken 33 ps more. The split by median x gave 4 and 7
+       macros.
+     - minor
+     - Taps lie within 20 ps before the target, and the macros are split in
+       halves by count.
+     - tree stage log; sign-off ``slack`` and gating checks at SS
+   * - A5
+     - The ECO stage now reroutes only the touched nets and keeps the clock
+       nets' double-spacing rule, which release 1.2's plan had lifted for
+       its routes after router faults at clock buffer pins (runs r08, r10,
+       r16).
+     - minor
+     - The rule stays, because the clock nets of the new base must keep
+       it over their whole length. A DRT-1231 stop routes the named cell's
+       nets again, twice at most. The plan (doc/release_1_3.rst) says so.
+     - ECO stage log and sign-off ``routing`` (open until the next full
+       run)
+   * - A6
+     - With the fanout limit at 64, setup at SS was -2.66 ps after the tree
+       and -24.1 ps after global-route repair (release 1.1: -2.97 ps). The
+       worst paths run from ``u_core_reset.rst_n_out`` to ``dsp_dst_tag``
+       through nets of fanout 42 and 35.
+     - minor
+     - None yet. At placement the limit of 64 took setup from -27.9 to
+       +17.3 ps; the two limits were not compared at global route. Setup
+       at global route stays within the flow's -25 ps gate for detailed
+       routing.
+     - sign-off ``slack`` at SS (open)
+   * - A7
+     - Chain ends chosen within 30 ps of the mean at FF made a gated map
+       flop the last end of chain 11, 47.2 ps early at SS after the tree
+       and 50.8 ps at global route, against the 62.5 ps port skew limit.
+       Rows R11 and G1 still said the ends hang on the ungated tree.
+     - minor
+     - The ends are bounded at both corners (30 ps at FF, 50 ps at SS), and
+       the shortened delay chain took the worst port skew at SS to 19.8 ps
+       in r18's trial. The specification and the integration notes say how
+       the ends are chosen from release 1.3 on, and rows R11 and G1 hold for
+       releases up to 1.2.
+     - sign-off port skew in ``func`` at SS, TT and FF (open)
+   * - A8
+     - The plan gave the spares as 49.0 um2, without their 80 tie cells
+       (3.5 um2), which the area goal counts.
+     - note
+     - The plan gives both.
+     - scripts/check_spares.tcl prints both
+   * - A9
+     - A cluster builds at most one 2:1 multiplexer and one flop, and holds
+       no clock gate, so a change like release 1.2's (64 flops, 4 gates)
+       can't be made in metal only.
+     - note
+     - The integration notes state the scope of a metal-only fix.
+     - doc/integration.rst, Spare cells
+   * - A10
+     - Run r18 was cited by the plan and the flow but had no record.
+     - note
+     - runs/r18_release_1_3_base.rst
+     - the record

@@ -326,6 +326,11 @@ and the signal routing is on M2 to M7.
 - Route only the nets whose pins changed, with the wiring of every other net
   held, then check timing at both corners and run DRC and LVS on the new GDS.
 
+A cluster can build a small change of state and its read-out, such as one
+2:1 multiplexer feeding the flop. The clusters hold no clock gate, so a fix
+that needs a new gate, or more flops than the clusters near the logic hold,
+can't be made in metal only.
+
 A spare flop needs a clock before it can hold state. Its clock pin is
 connected to the nearest ``clk`` leaf net of the tree, which adds one load
 to that leaf and moves its skew by a little, so hold at the new flop must be

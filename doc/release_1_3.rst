@@ -81,7 +81,11 @@ Recovery
 --------
 
 Each step was tried at placement or after the clock tree (run r18) before it
-was taken into the flow.
+was taken into the flow. The tree stage of the first base (r18) still had
+2,500 hold buffers and 10,063.9 um2, and global routing took them to 2,718
+and 10,086.1 um2, with 1,657 hold buffers behind input ports. The
+shortened delay chain is the answer to that. The run record
+(runs/r18_release_1_3_base.rst) has every trial.
 
 .. list-table::
    :header-rows: 1
@@ -109,9 +113,15 @@ was taken into the flow.
      - 2,859 to 2,404 hold buffers with the steps above
      - the ECO stage's hold repair on extracted wires with 5 ps, and
        sign-off hold
-   * - Chain ends chosen by arrival (within 30 ps of the mean at FF), flops
-       ordered in 2 ps bins of arrival
-     - see the run record
+   * - Delay chain above the ungated register tree shortened until its port
+       registers are clocked no later than the mean at FF
+     - two buffers; hold buffers 2,500 to 1,209, design area 11,568 to
+       11,473 um2, port skew at SS 47.2 to 19.8 ps
+     - setup from gated to ungated registers, timed by sign-off
+   * - Chain ends chosen by arrival (within 30 ps of the mean at FF and
+       50 ps at SS), flops ordered in 2 ps bins of SS arrival
+     - late hops 9 at FF and 1 at SS on the trial database, from 57 and 38
+       in release 1.1's final database
      - port skew of the scan ports, timed by sign-off against 62.5 ps
 
 Spare cells
@@ -122,7 +132,8 @@ global placement and the scan stitch. A grid point inside a macro's 3 um
 keep-out or a pin channel moves to the nearest free point. Each cluster holds
 eleven LVT cells at unit drive or above: two INVx1, BUFx2, NAND2x1, NOR2x1,
 AND2x2, OR2x2, AO21x1, OA21x2, XOR2x2 and SDFHx1, 440 cells and 49 um2 in
-all. Their names are ``spare_NN_KIND``. Every input is tied low through a
+all, and 52.5 um2 with their 80 tie cells. Their names are
+``spare_NN_KIND``. Every input is tied low through a
 TIELOx1 (``tie_spare_NN_gates`` for the gates, ``tie_spare_NN_flop`` for the
 flop), and every output is open. The gates, the ties and the tie nets are
 dont_touch. The flop is not, because a dont_touch flop stops the tree
@@ -130,3 +141,20 @@ builder. Its clock is tied, so it is the only unclocked register that the
 placement's constraint check accepts, and it joins no scan chain.
 scripts/check_spares.tcl checks count, mix, spread, coverage, ties, open
 outputs, scan and the cell list.
+
+A cluster can build a small change of state and its read-out, such as one
+2:1 multiplexer and one flop. It holds no clock gate, so a change that needs
+a new gate or more flops than the nearby clusters hold is not a metal-only
+fix (see the integration notes).
+
+ECO stage
+---------
+
+The timing ECO after detailed routing keeps its repair and threshold swaps,
+but routes again only the nets of new, moved and resized cells, where
+releases 1.0 and 1.1 rerouted every signal wire (112 minutes in run r15). A
+threshold swap keeps the footprint and pins, so its nets stand. The clock
+nets keep their double-spacing rule, which release 1.2's ECO lifted for its
+routes and which left 217 clock nets without it. Should the router stop on
+a pin without an access point (DRT-1231), the stage routes the named cell's
+nets again, twice at most.

@@ -174,6 +174,16 @@ Runs
      - 0
      - 10,508
      - r17_release_1_2.rst
+   * - r18
+     - release 1.3 base: trials at placement and tree stage, flow to global
+       route, detailed routing stopped in its second iteration
+     - -24.1 (global route)
+     - -282 (global route)
+     - +1.0 (global route)
+     - 0
+     - not routed
+     - 10,086
+     - r18_release_1_3_base.rst
 
 Slack is at SS (hold at the worse of SS and FF from r05 on), with ideal clocks up to r04,
 5% derates and the specification's uncertainty. Cell area leaves out the macros (1,434 um2).
