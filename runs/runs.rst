@@ -184,9 +184,20 @@ Runs
      - not routed
      - 10,086
      - r18_release_1_3_base.rst
+   * - r19
+     - release 1.3 base again from the tree stage: global route, detailed
+       routing started
+     - +0.75 (global route)
+     - 0 (global route)
+     - +4.2 (global route)
+     - 0
+     - not routed yet
+     - 9,990
+     - r19_release_1_3_base.rst
 
 Slack is at SS (hold at the worse of SS and FF from r05 on), with ideal clocks up to r04,
 5% derates and the specification's uncertainty. Cell area leaves out the macros (1,434 um2).
 The figures of r07, r10, r12, r15 and r17 are the sign-off tool's, on extracted parasitics. Those of
 r14 are the flow's, on extracted parasitics before the ECO. Those of r16 are the ECO stage's on
-its extracted first route, after its threshold swaps.
+its extracted first route, after its threshold swaps. Those of r18 and r19 are the flow's, on
+global routes.

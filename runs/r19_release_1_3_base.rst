@@ -1,0 +1,105 @@
+r19: second base of release 1.3
+===============================
+
+This run builds the base of release 1.3 again from the tree stage, on
+commit 1ea6ea3, which shortens the delay chain above the ungated register
+tree, bounds the spine taps and orders the scan chains by SS arrival (review
+rows A1 to A4 and A7). Synthesis, floorplan and placement are r18's, whose
+inputs did not change. The run started with ``make route`` on 8 threads.
+
+Tree stage
+----------
+
+::
+
+    cts: 360 leaf buffers removed below small register gates
+    cts: ungated port registers 14.9 ps after the mean at the fast corner
+    cts: ungated port registers 6.3 ps after the mean at the fast corner
+    cts: ungated port registers -2.1 ps after the mean at the fast corner
+    cts: 2 delay buffers removed above the register tree
+    cts: west snapshot spine of 6 macros on delaynet_38_clk (82.2 ps at the fast corner), 33.1 um away
+    cts: east snapshot spine of 5 macros on delaynet_33_clk (79.6 ps at the fast corner), 55.3 um away
+    scan: restitched with 1535 leaf changes, 8 and 1 hops captured over 5 ps later at FF and SS, worst 7.7 and 16.1 ps, 20563 um of hops
+    [INFO RSZ-0032] Inserted 1218 hold buffers.
+    cts: setup slack slow 2.54 ps
+    cts: hold slack fast 4.46 ps
+    cts: clock pin slew clk 42.0 ps at u_s4_gate.u_icg/CLK
+
+The two spines now start 2.6 ps apart at FF, where r18's started 26.6 ps
+apart. The worst port skew at SS was 19.8 ps in the trial of this tree.
+
+Global routing
+--------------
+
+No overflow. The first repair round left setup at -31.4 ps on the global
+routes, beyond the flow's -25 ps gate, and the second took it to +0.7 ps::
+
+    route: round 1, setup -31.4 ps, hold 2.1 ps on global routes
+    route: round 2, setup 0.7 ps, hold 4.2 ps on global routes
+    global route repaired: setup slack slow 0.75 ps
+    global route repaired: hold slack fast 4.20 ps
+    global route repaired: clock pin slew clk 45.5 ps at u_s4_gate.u_icg/CLK
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - r18 global route: cells
+     - um2
+     - r19 global route: cells
+     - um2
+   * - Logic (400 spare gates included)
+     - 71,074
+     - 6,533.2
+     - 71,074
+     - 6,533.3
+   * - Registers (40 spare flops included)
+     - 6,035
+     - 2,204.3
+     - 6,035
+     - 2,204.4
+   * - Repair buffers
+     - 7,866
+     - 812.4
+     - 7,864
+     - 812.3
+   * - Hold buffers
+     - 2,718
+     - 198.1
+     - 1,398
+     - 101.9
+   * - Clock tree
+     - 933
+     - 184.8
+     - 931
+     - 184.3
+   * - Port buffers
+     - 1,127
+     - 82.2
+     - 1,127
+     - 82.2
+   * - Clock gates
+     - 208
+     - 61.1
+     - 208
+     - 61.1
+   * - Ties (80 spare ties included)
+     - 229
+     - 10.0
+     - 229
+     - 10.0
+   * - Total
+     - 90,190
+     - 10,086.1
+     - 88,866
+     - 9,989.5
+
+Of the 1,398 hold buffers, 1,087 stand behind input ports, 223 after a
+register and 88 after logic, against 1,657, 568 and 493 in r18. The area is
+10.5 um2 under the goal before detailed routing and the ECO stage.
+
+Open
+----
+
+Detailed routing started at 23:04 on 8 threads. The ECO stage, fill, GDS,
+views, sign-off and project checks of this base follow it.

@@ -19,10 +19,11 @@ project checks passed on the ECO's database. Releases 1.1 and 1.0 stay
 signed off.
 
 Main now carries the counters of release 1.2 in its RTL and testbench, and
-is the base of release 1.3, which is **not signed off** yet. Release 1.3 is
-built again from this RTL, with the area that repair and hold fixing took
-recovered and with spare cells for metal-only fixes. Every release before it
-builds from its own commit (see Release 1.2, Release 1.1 and Release 1.0).
+is the base of release 1.3, which is **not signed off** yet (see Release 1.3
+below). Release 1.3 is built again from this RTL, with the area that repair
+and hold fixing took recovered and with spare cells for metal-only fixes.
+Every release before it builds from its own commit (see Release 1.2,
+Release 1.1 and Release 1.0).
 
 Release 1.1 keeps the function, ports, clocks, outline, pin order and targets
 of release 1.0, and gates the macros' clocks and the registers by entry,
@@ -79,6 +80,35 @@ while its mean power fell (runs/r17_release_1_2.rst, Before and after).
 runs/signoff.csv, written by `signoff run --record` in both runs, holds their
 sign-off figures under `renamer_eco` and `renamer`. Every run is listed in
 runs/runs.rst.
+
+## Release 1.3 (in progress)
+
+The plan is doc/release_1_3.rst and its review rows A1 to A10 are in
+doc/design_review.rst. Its goals are at most 10,000 um2 of standard cells
+with the spares (a sign-off goal in signoff/renamer.toml, beside both power
+goals), at most 2,500 hold buffers, no scan hop that captures more than
+5 ps later than it launches, and at least 400 spare cells within 30 um of
+every standard cell. The flow now maps with ABC's area script, sets the flow
+fanout limit to 64, clocks the snapshot macros early from two spines,
+removes leaf buffers below small register gates, shortens the delay chain
+above the ungated register tree, repairs hold with a 5 ps margin, orders the
+scan chains by clock arrival, places 440 spare cells in 40 clusters, and
+routes the ECO stage's changes alone.
+
+Run r18 (runs/r18_release_1_3_base.rst) found where the area and the hold
+buffers of release 1.1 came from and tried each step. Run r19 is the second
+base: on its global routes, before detailed routing, the flow reads
+
+| Figure | r19, global route | Release 1.2 final (r17) |
+|---|---|---|
+| Standard-cell area, spares included | 9,989.5 um2 | 10,507.6 um2 |
+| Hold buffers | 1,398 | 5,511 |
+| Setup and hold slack (flow, estimated) | +0.75 ps at SS, +4.2 ps at FF | sign-off +3.1 and +5.1 ps |
+| Placed instances | 88,866 | 93,684 |
+
+These are the flow's estimates, not sign-off figures. The routing, the ECO
+stage, the views, the sign-off and the project checks of release 1.3 have
+not run yet, so nothing of release 1.3 is signed off.
 
 ## Release 1.2
 
@@ -216,6 +246,12 @@ activity, so its mean power falls although its energy on the run rises from
   376.6 to 385.4 ps, and its cause beyond the new leaf loads was not traced;
   the stage's own crossing report reads `No paths found`, and the figure
   comes from the stage's check and the sign-off (runs/r17_release_1_2.rst).
+- Release 1.3 is open: its base (run r19) is being routed, and its
+  sign-off goals and project figures are not measured on a final database
+  yet. The scan re-stitch leaves 8 hops at FF and 1 at SS that capture more
+  than 5 ps late on the tree-stage estimates of r19 (worst 7.7 and 16.1 ps),
+  because gated and ungated branches scale differently between the corners
+  (review row A3).
 - The block has one level, so there is no flat timing across a hierarchy.
 
 ## Release 1.0
@@ -277,7 +313,8 @@ The test command, which CI runs, is:
 
 It runs the lock, design and testbench checks, the coverage check, the
 mutant draw, the unit tests, synthesis and the flow through placement, the early sign-off on the placed database, the
-floorplan checks and the scan shift simulation on the placed database. It
+floorplan checks, the scan shift simulation and the spare-cell check on the
+placed database. It
 ends with a line of passed and failed steps.
 
 | Target | What it does |
@@ -298,6 +335,8 @@ ends with a line of passed and failed steps.
 | `bash scripts/power_estimate.sh DB DIR [TITLE] [SPEF]` | power of a placed, tree or routed database on the workload, by unit, class and Vt |
 | `make check-handoff`, `make check-handoff-faults` | the hand-off check alone, and on damaged copies of the views (`HANDOFF_DIR` names another folder) |
 | `make signoff` | the flow to GDS, the hand-off views, the whole sign-off, then the project checks on the final database (scripts/project_checks.sh); `RECORD=--record` writes runs/signoff.csv |
+| `make check-spares`, `make check-figures` | spare cells, hold buffers and scan hops of `FIGURES_DB` (the final database by default; scripts/check_spares.tcl, check_hold_buffers.tcl, check_scan_hops.tcl) |
+| `make check-spares-faults`, `make check-figures-faults` | those checks on damaged copies of the database |
 | `make compare-views`, `make check-compare-faults` | an earlier release's views (`REFERENCE_VIEWS`, built from its commit) against build/handoff/ (scripts/compare_views.py: outline, pins and arcs must be equal, value changes are listed), and that comparison on damaged copies |
 
 `build/` holds every result and is not kept in the repository. Stages are
@@ -314,3 +353,5 @@ redone when the content of their inputs changes.
 - doc/integration.rst: notes for chip integration.
 - doc/eco.rst: the ECO of release 1.2, its stage, routing and timing plan
   (the stage is in release 1.2's commit).
+- doc/release_1_3.rst: the plan of release 1.3, its area and hold recovery
+  and its spare cells.
