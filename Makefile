@@ -24,7 +24,7 @@ help:
 	@echo "make check-handoff-faults  the hand-off check on damaged copies of the views"
 	@echo "make compare-views         an earlier release's views (REFERENCE_VIEWS) against build/handoff"
 	@echo "make check-compare-faults  the view comparison on damaged copies of the views"
-	@echo "make check-spares, check-figures  spare cells, hold buffers and scan hops of FIGURES_DB"
+	@echo "make check-spares, check-figures  spare cells, clock rules, hold buffers and scan hops of FIGURES_DB"
 	@echo "make check-spares-faults, check-figures-faults  those checks on damaged copies"
 
 # SIGN-OFF GROUPS
@@ -95,6 +95,7 @@ check-spares:
 	DESIGN_DB=$(FIGURES_DB) openroad -threads 1 -no_init -no_splash -exit scripts/check_spares.tcl
 
 check-figures:
+	python3 scripts/check_clock_rules.py $(FIGURES_DB:.odb=.def)
 	DESIGN_DB=$(FIGURES_DB) openroad -threads 1 -no_init -no_splash -exit scripts/check_hold_buffers.tcl
 	DESIGN_DB=$(FIGURES_DB) DESIGN_SPEF=$(FIGURES_SPEF) openroad -threads 4 -no_init -no_splash -exit scripts/check_scan_hops.tcl
 
@@ -102,6 +103,7 @@ check-spares-faults:
 	bash tests/spares/damaged.sh $(FIGURES_DB)
 
 check-figures-faults:
+	bash tests/figures/clock_rules_damaged.sh $(FIGURES_DB:.odb=.def)
 	bash tests/figures/damaged.sh $(FIGURES_DB) $(FIGURES_SPEF)
 
 -include flow/flow.mk

@@ -35,7 +35,8 @@ step slvt python3 scripts/cell_list.py slvt build/cell_list $results/6_final.odb
 # OUTLINE, UTILIZATION, MACROS, PINS, LAYERS AND CHAINS
 step floorplan make --no-print-directory check-floorplan CHECK_DB=$results/6_final.odb
 
-# SPARE CELLS, HOLD BUFFERS AND SCAN HOPS
+# SPARE CELLS, CLOCK RULES, HOLD BUFFERS AND SCAN HOPS
+step clock_rules python3 scripts/check_clock_rules.py $results/6_final.def
 step spares env DESIGN_DB=$results/6_final.odb \
     openroad -threads 1 -no_init -no_splash -exit scripts/check_spares.tcl
 step hold_buffers env DESIGN_DB=$results/6_final.odb \

@@ -335,7 +335,7 @@ ends with a line of passed and failed steps.
 | `bash scripts/power_estimate.sh DB DIR [TITLE] [SPEF]` | power of a placed, tree or routed database on the workload, by unit, class and Vt |
 | `make check-handoff`, `make check-handoff-faults` | the hand-off check alone, and on damaged copies of the views (`HANDOFF_DIR` names another folder) |
 | `make signoff` | the flow to GDS, the hand-off views, the whole sign-off, then the project checks on the final database (scripts/project_checks.sh); `RECORD=--record` writes runs/signoff.csv |
-| `make check-spares`, `make check-figures` | spare cells, hold buffers and scan hops of `FIGURES_DB` (the final database by default; scripts/check_spares.tcl, check_hold_buffers.tcl, check_scan_hops.tcl) |
+| `make check-spares`, `make check-figures` | spare cells, the clock nets' spacing rule, hold buffers and scan hops of `FIGURES_DB` (the final database by default; scripts/check_spares.tcl, check_clock_rules.py, check_hold_buffers.tcl, check_scan_hops.tcl) |
 | `make check-spares-faults`, `make check-figures-faults` | those checks on damaged copies of the database |
 | `make compare-views`, `make check-compare-faults` | an earlier release's views (`REFERENCE_VIEWS`, built from its commit) against build/handoff/ (scripts/compare_views.py: outline, pins and arcs must be equal, value changes are listed), and that comparison on damaged copies |
 
