@@ -98,8 +98,58 @@ Of the 1,398 hold buffers, 1,087 stand behind input ports, 223 after a
 register and 88 after logic, against 1,657, 568 and 493 in r18. The area is
 10.5 um2 under the goal before detailed routing and the ECO stage.
 
+Detailed routing
+----------------
+
+Detailed routing ended with 0 violations after 109 minutes on 8 threads
+(35,925, 5,792 and 4,825 faults after the first three iterations; release
+1.1's took 98 minutes in run r16). On the extracted routes::
+
+    route: setup slack slow -47.38 ps
+    route: hold slack fast -1.27 ps
+    route: max slew violations 0, worst slew slack 1.7 ps
+    route: clock pin slew clk 51.0 ps at u_s2_gate.u_icg/CLK
+
+The worst endpoints are the busy read after a registered writeback
+(``s4_busy_q[2]``, -47.4 ps), the S2 snapshot slots (``s2_snapshot_entry_slot_q[200]``,
+-44.4 ps) and the free list's allocation (``u_free_list.alloc_tags[37]``,
+-30.4 ps), as in release 1.1's routed database (-53.1 ps). The register
+port's crossing path into ``hold_word[6]`` reads -5.0 ps against its
+1,250 ps bound, and the flush refill read +11.1 ps.
+
+ECO stage
+---------
+
+``make gds`` started the ECO stage on the routed database. Its repair met
+setup with 48 resized cells (10 larger, 38 to a faster threshold voltage)
+and 63 hold buffers, and it routed again the 168 nets of the 116 cells that
+it added, resized or moved::
+
+    eco: 2 drivers resized for slew
+    [INFO RSZ-0051] Resized 48 instances: 10 up, 0 up match, 0 down, 38 VT
+    [INFO RSZ-0032] Inserted 63 hold buffers.
+    eco: 116 cells added, resized or moved
+    eco: 168 nets rerouted
+
+With the clock nets' double-spacing rule kept, the router's first iteration
+left 5,867 faults, 3,553 of them M1 metal spacing, which is the fault that
+release 1.2's plan saw at the pins of clock buffers when the router runs
+again on a routed database (review rows E3 and A5)::
+
+    [INFO DRT-0199]   Number of violations = 5867.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6
+    Metal Spacing     3553    909      0     60      0      8      0      1      0      1      0
+    Short                0    203     18    268      0     92      1     31      2     19      0
+
+Its first iteration took 16 minutes. The run was still routing when this
+record was written, so whether the later iterations clear the M1 faults is
+not known here.
+
 Open
 ----
 
-Detailed routing started at 23:04 on 8 threads. The ECO stage, fill, GDS,
-views, sign-off and project checks of this base follow it.
+- The ECO stage's route (above). Should it not converge, the stage goes
+  back to the full reroute of releases 1.0 and 1.1, which honours the rule
+  as the first route did (0 faults in 109 minutes here), or to a way of
+  keeping the rule that the router accepts.
+- Fill, GDS, views, sign-off and project checks of this base.

@@ -185,13 +185,14 @@ Runs
      - 10,086
      - r18_release_1_3_base.rst
    * - r19
-     - release 1.3 base again from the tree stage: global route, detailed
-       routing started
-     - +0.75 (global route)
-     - 0 (global route)
-     - +4.2 (global route)
+     - release 1.3 base again from the tree stage: detailed routing at 0
+       faults, the ECO stage's route with 5,867 faults after its first
+       iteration
+     - -47.4 (routed, before the ECO)
+     - not read
+     - -1.3 (routed, before the ECO)
      - 0
-     - not routed yet
+     - 0 (before the ECO)
      - 9,990
      - r19_release_1_3_base.rst
 
