@@ -141,15 +141,24 @@ again on a routed database (review rows E3 and A5)::
     Metal Spacing     3553    909      0     60      0      8      0      1      0      1      0
     Short                0    203     18    268      0     92      1     31      2     19      0
 
-Its first iteration took 16 minutes. The run was still routing when this
-record was written, so whether the later iterations clear the M1 faults is
-not known here.
+Its first iteration took 16 minutes. The second left 4,520 faults, and its
+M1 spacing faults stood at 3,552::
+
+    [INFO DRT-0199]   Number of violations = 4520.
+    Viol/Layer          M1     M2     V2     M3     V4     V5
+    Metal Spacing     3552    883      0     10      0      0
+
+The M1 faults did not move, so the route was stopped in its third
+iteration, and the stage wrote no database. The routed database
+``5_route.odb`` stands, and the stage starts again from it.
 
 Open
 ----
 
-- The ECO stage's route (above). Should it not converge, the stage goes
-  back to the full reroute of releases 1.0 and 1.1, which honours the rule
-  as the first route did (0 faults in 109 minutes here), or to a way of
-  keeping the rule that the router accepts.
+- The ECO stage's route (above) does not converge with the rule kept. The
+  next run of the stage either goes back to the full reroute of releases
+  1.0 and 1.1, which honours the rule as the first route did (0 faults in
+  109 minutes here), or finds a way of keeping the rule that the router
+  accepts on a routed database. Lifting it, as release 1.2 did, fails the
+  clock rule check (scripts/check_clock_rules.py).
 - Fill, GDS, views, sign-off and project checks of this base.

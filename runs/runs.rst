@@ -186,8 +186,8 @@ Runs
      - r18_release_1_3_base.rst
    * - r19
      - release 1.3 base again from the tree stage: detailed routing at 0
-       faults, the ECO stage's route with 5,867 faults after its first
-       iteration
+       faults, the ECO stage's route stopped at 4,520 faults (3,552 M1
+       spacing at clock buffer pins) after two iterations
      - -47.4 (routed, before the ECO)
      - not read
      - -1.3 (routed, before the ECO)

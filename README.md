@@ -109,8 +109,10 @@ base: on its global routes, before detailed routing, the flow reads
 These are the flow's estimates, not sign-off figures. Detailed routing of
 r19 ended with 0 faults (setup -47.4 ps and hold -1.3 ps on the extracted
 routes, before the ECO stage). The ECO stage's route of its 168 changed
-nets, with the clock nets' spacing rule kept, left 5,867 faults after its
-first iteration (runs/r19_release_1_3_base.rst). The views, the sign-off
+nets, with the clock nets' spacing rule kept, left 5,867 and 4,520 faults
+after its first two iterations, with 3,552 M1 spacing faults at clock
+buffer pins that did not move, and was stopped
+(runs/r19_release_1_3_base.rst). The views, the sign-off
 and the project checks of release 1.3 have not run yet, so nothing of
 release 1.3 is signed off.
 
@@ -251,8 +253,9 @@ activity, so its mean power falls although its energy on the run rises from
   the stage's own crossing report reads `No paths found`, and the figure
   comes from the stage's check and the sign-off (runs/r17_release_1_2.rst).
 - Release 1.3 is open: its base (run r19) is routed, its ECO stage's
-  route had not converged when this was written, and its sign-off goals
-  and project figures are not measured on a final database yet. The scan re-stitch leaves 8 hops at FF and 1 at SS that capture more
+  route did not converge with the clock nets' spacing rule kept, and its
+  sign-off goals and project figures are not measured on a final database
+  yet. The scan re-stitch leaves 8 hops at FF and 1 at SS that capture more
   than 5 ps late on the tree-stage estimates of r19 (worst 7.7 and 16.1 ps),
   because gated and ungated branches scale differently between the corners
   (review row A3).
