@@ -118,12 +118,15 @@ module ren_reg_port #(
   end
 
   // The holding register has no reset, so a word already acknowledged
-  // survives a core reset that cuts the acknowledge short.
+  // survives a core reset that cuts the acknowledge short. Its load enable
+  // comes from two registers alone and never from the asynchronously
+  // asserted reset: a capture at the reset's first edge is whole, and
+  // core_request is low for the rest of the reset.
   logic [31:0] word;
   (* keep *) logic [31:0] flush_word;
   (* keep *) logic        hold_load;
 
-  assign hold_load = !rst && core_request && !core_ack;
+  assign hold_load = core_request && !core_ack;
 
   always_ff @(posedge clk) begin
     if (hold_load) begin
