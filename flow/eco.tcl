@@ -96,13 +96,12 @@ foreach inst [$block getInsts] {
 puts "eco: [llength $changed] cells added, resized or moved"
 
 # ROUTES
-# Only the nets of new, moved and resized cells are routed again. A swap to
-# another threshold voltage keeps the footprint and pin shapes, so its nets
-# stand. Releases 1.0 and 1.1 rerouted every signal wire (112 minutes in run
-# r15), because rerouting only the touched nets stopped the router with
-# DRT-1231 on a scan input that the ECO had not touched (runs r08 and r10).
-# Such a stop now routes that cell's nets again, twice at most, as the
-# release 1.2 ECO did. The clock nets keep their spacing rule.
+# The nets of new, moved and resized cells are routed again, and so is every
+# clock net. A swap to another threshold voltage keeps the footprint and pin
+# shapes, so its nets stand. With the clock wires kept from the first route,
+# the router broke M1 spacing at 3,552 clock buffer pins and no iteration
+# removed them (run r19), so the clock nets are routed afresh with their
+# spacing rule.
 proc footprint {master} {
     regsub {_ASAP7_75t_(R|L|SL)$} $master {} stem
     return $stem
@@ -123,38 +122,55 @@ foreach inst $changed {
         }
     }
 }
+set touched [dict size $routed_again]
+if {$touched} {
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && ([$net getSigType] eq "CLOCK" || [$net getNonDefaultRule] ne "NULL")} {
+            dict set routed_again [$net getName] $net
+        }
+    }
+}
 dict for {name net} $routed_again {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
 }
 set nets [dict size $routed_again]
-puts "eco: $nets nets rerouted"
+puts "eco: $nets nets rerouted, $touched of them touched by the repair"
 global_route -end_incremental -congestion_report_file $reports/5_2_eco_congestion.rpt
 
 # DETAILED ROUTE
 # With no net touched the routing stands as it is, and the router is not run.
+# A partial route that ends with faults after three iterations is dropped,
+# and every signal wire is routed again from the kept guides, as releases 1.0
+# and 1.1 did (112 minutes on 8 threads in run r15). A pin without an access
+# point (DRT-1231) on a cell that the repair left alone stops the partial
+# route too (runs r08 and r10), and takes the same way.
 if {$nets} {
-    set_thread_count 8
-    for {set attempt 1} {1} {incr attempt} {
-        if {![catch {detailed_route -output_drc $reports/5_2_eco_drc.rpt -verbose 1} message]} {
-            break
-        }
-        if {$attempt > 2 || ![regexp {Pin (\S+)/\S+ does not have access point} $message -> inst_name]} {
-            error "eco: detailed routing stopped: $message"
-        }
-        set inst [$block findInst $inst_name]
-        if {$inst eq "NULL"} {
-            error "eco: detailed routing stopped on $inst_name, which is not in the database"
-        }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+    set_thread_count 12
+    set partial [catch {detailed_route -output_drc $reports/5_2_eco_drc_partial.rpt -droute_end_iter 3 -verbose 1} message]
+    if {$partial} {
+        puts "eco: partial route stopped: $message"
+        set faults -1
+    } else {
+        set faults [drt::detailed_route_num_drvs]
+        puts "eco: partial route of $nets nets left $faults faults"
+    }
+    if {$faults != 0} {
+        set nets 0
+        foreach net [$block getNets] {
+            if {![$net isSpecial] && [$net getWire] ne "NULL"} {
                 odb::dbWire_destroy [$net getWire]
                 incr nets
             }
         }
-        puts "eco: DRT-1231 on $inst_name, its nets routed again"
+        puts "eco: every signal wire routed again, $nets nets"
+        detailed_route -output_drc $reports/5_2_eco_drc.rpt -verbose 1
+    }
+    set faults [drt::detailed_route_num_drvs]
+    puts "eco: detailed route left $faults faults"
+    if {$faults != 0} {
+        error "eco: detailed routing left $faults faults"
     }
 }
 

@@ -15,7 +15,9 @@ if {$antenna_nets} {
 }
 
 # DETAILED ROUTE
-set_thread_count 8
+# Twelve threads, since nothing else runs beside the router. Its result
+# depends on the thread count, so the count is fixed here.
+set_thread_count 12
 detailed_route -output_drc $reports/5_route_drc.rpt -save_guide_updates -verbose 1
 
 # The database and DEF are written ahead of extraction, which drops the
