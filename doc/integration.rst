@@ -125,17 +125,20 @@ Clocks and resets
    * - ``clk``
      - 1.25 ns in function, 10 ns in scan shift
    * - ``reg_clk``
-     - 10 ns, asynchronous to ``clk``
+     - 10 ns or longer, asynchronous to ``clk``. It may stop while no read is
+       in progress.
    * - ``rst_n``
-     - Low for at least 64 ``clk`` cycles with ``clk`` running
+     - Low for at least 64 ``clk`` cycles with ``clk`` running, and during a
+       read also for at least five ``reg_clk`` cycles
    * - ``reg_rst_n``
      - Low for at least 8 ``reg_clk`` cycles with ``reg_clk`` running
 
 Each reset enters through a two-flop synchronizer, so either may be asserted
-asynchronously and released at any time. The 64-cycle core reset also covers
-five ``reg_clk`` cycles at the nominal clocks, which lets an acknowledge
-already in flight reach ``reg_clk`` before the core answers again. Either reset
-may be applied alone, and neither needs the other.
+asynchronously and released at any time. The five ``reg_clk`` cycles of the
+core reset let an acknowledge already in flight reach ``reg_clk`` before the
+core answers again, and the 64 ``clk`` cycles cover them for a ``reg_clk``
+period of up to 16 ns. Either reset may be applied alone, and neither needs
+the other. The core needs neither ``reg_clk`` nor ``reg_rst_n``.
 
 Bring-up after reset:
 
@@ -156,7 +159,9 @@ Rules the neighbours must keep
   than cycle 2 after ``flush_valid``.
 - The ready bits at dispatch leave out the writebacks of the dispatch cycle
   and the cycle before it. The scheduler must catch those itself.
-- Retire returns a tag only when no retirement-map entry names it.
+- Retire returns a tag only when no retirement-map entry names it after the
+  retirements of the same cycle, so a tag can be returned in the cycle of the
+  retirement that stops naming it.
 
 Port timing
 -----------
@@ -220,9 +225,10 @@ request and acknowledge levels cross through two-flop synchronizers, and the
 held address and read-data words are stable for at least two cycles of the
 receiving clock before they are sampled. Each crossing path is bounded to one
 ``clk`` period (1.25 ns) with ``set_max_delay -ignore_clock_latency``, and
-hold is not checked across it. The requester must keep ``reg_addr`` stable
-from raising ``reg_req`` until ``reg_ack`` rises, and must raise ``reg_req``
-only while ``reg_ack`` is low.
+hold is not checked across it. The crossing relies on the requester's rules
+in the Register port section of the Renamer interface: ``reg_addr`` is held
+stable from the rise of ``reg_req`` until ``reg_ack`` rises, and ``reg_req``
+is raised only while ``reg_ack`` is low.
 
 Test
 ----

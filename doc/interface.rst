@@ -15,6 +15,9 @@ Terms used below:
   ``dec_ready`` are both high.
 - *Slot* i of a group occupies bit i of every one-bit field, and bits
   ``[W*i +: W]`` of a field that is W bits wide per slot. Slot 0 is the oldest.
+- Source k (0 to 2) of slot i is bit 3*i+k of ``dec_src_valid`` and
+  ``dsp_src_ready``, bits ``[15*i+5*k +: 5]`` of ``dec_src_arch`` and bits
+  ``[27*i+9*k +: 9]`` of ``dsp_src_tag``.
 - A *writing* micro-op has ``uop_valid`` and at least one of ``dst_valid``,
   ``cf_write`` and ``oszap_write`` set.
 
@@ -36,10 +39,14 @@ Clocks and resets
        inside the block
    * - ``reg_clk``
      - in
-     - Register-port clock, 10 ns, asynchronous to ``clk``
+     - Register-port clock, 10 ns or longer, asynchronous to ``clk``
    * - ``reg_rst_n``
      - in
      - Register-port reset, active low, asserted asynchronously
+
+The core needs neither ``reg_clk`` nor ``reg_rst_n``. ``reg_clk`` may stop
+and restart while no read is in progress, that is, while ``reg_req`` and
+``reg_ack`` are both low.
 
 Parameter ``NUM_PREGS`` sets the number of physical registers (320 in this
 block, legal 320 to 512). Tags are 9 bits for every legal value.
@@ -124,8 +131,9 @@ Rules for decode:
 - Fields of a slot whose ``dec_uop_valid`` bit is low are ignored. Any pattern
   of valid slots is legal, including a group with none. Every transferred
   group is dispatched as one group, so order and count are kept.
-- At most one slot of a group may set ``dec_snap``.
-- Source k of slot i reads ``dec_src_arch[15*i+5*k +: 5]``.
+- At most one valid slot of a group may set ``dec_snap``.
+- Decode may change or withdraw its offer in any cycle in which ``dec_ready``
+  is low.
 - A new-data-destination form simply names a destination that differs from
   its sources. It takes a fresh tag like any other writer, and no move is
   inserted. A flag-suppressed form has ``cf_write`` and ``oszap_write`` low.
@@ -243,9 +251,11 @@ Every dispatch output other than ``dsp_credit_ready`` is 0 in a cycle where
 ``dsp_valid`` is low, and every field of a slot with ``dsp_uop_valid`` low is 0.
 
 Snapshot ids are handed out in order, modulo 64, starting at 0 after reset.
-After a branch flush to snapshot s the next id is s+1, and after a full flush
-it is the oldest id not yet released. Because 0 is also a real id, dispatch
-tells a group with a snapshot by the ``dec_snap`` bit of its own payload.
+After a branch flush to snapshot s the next id is s+1. After a full flush it is
+the oldest id still held once the ``ret_snap_release`` bits of the flush cycle
+have been taken, or the unchanged next id when none is held then. Because 0 is
+also a real id, dispatch tells a group with a snapshot by the ``dec_snap`` bit
+of its own payload.
 
 Credit rules:
 
@@ -358,16 +368,19 @@ Retire rules:
 - The other fields of a lane whose ``ret_valid`` is low are ignored, and so is
   ``ret_free_tag`` when ``ret_free_valid`` is low.
 
-- Retiring micro-ops come in program order, lane 0 oldest. The retirement map
-  takes each lane's update in lane order, so a later lane wins on one entry.
+- Any set of lanes may carry a retiring micro-op, with gaps between them. A
+  lower lane is older than a higher one. The retirement map takes each lane's
+  update in lane order, so a later lane wins on one entry.
 - Each retiring micro-op that holds a tag (``dst_valid``, ``cf_write`` or
   ``oszap_write``) advances the retire head by one position.
 - ``ret_snap_release`` releases snapshots in order, one per set bit, oldest
   first. Its lanes may be used whether or not ``ret_valid`` is set.
 - The free lanes are independent of the retiring lanes. Returned tags are
   appended to the free list in lane order. The core decides when a tag is free,
-  and the renamer trusts it. A returned tag must not be named by the
-  retirement map, nor be in the free list already.
+  and the renamer trusts it. A returned tag must not be in the free list
+  already, nor be named by the retirement map as it stands after the
+  retirements of the same cycle. A tag can therefore be returned in the cycle
+  of the retirement that stops naming it.
 
 Flush
 -----
@@ -473,15 +486,22 @@ domain with a four-phase request and acknowledge.
      - 32
      - Read data, valid while ``reg_ack`` is high
 
-A read goes as follows, all in ``reg_clk`` cycles:
+A read goes as follows. Cycles and edges of ``reg_clk`` are numbered as for
+``clk``. The figures hold with ``clk`` at 1.25 ns and ``reg_clk`` at 10 ns or
+longer.
 
 1. The requester sets ``reg_addr`` and raises ``reg_req``. It may do so only
-   while ``reg_ack`` is low.
-2. ``reg_ack`` rises with ``reg_rdata`` valid, typically 5 to 8 cycles later.
-3. The requester lowers ``reg_req``. ``reg_addr`` must stay stable until then.
-4. ``reg_ack`` falls. The port then waits until the core side has returned
-   to idle, and takes the next request at least four cycles after ``reg_ack``
-   fell.
+   while ``reg_ack`` is low, and it must hold ``reg_addr`` stable until
+   ``reg_ack`` rises.
+2. ``reg_ack`` rises with ``reg_rdata`` valid at the third edge after the edge
+   that takes the request. On an idle port a request raised in cycle n is
+   taken at edge n+1, and ``reg_ack`` rises at edge n+4.
+3. The requester lowers ``reg_req`` in any cycle after ``reg_ack`` rises.
+4. ``reg_ack`` falls at edge m, the first edge that samples ``reg_req`` low.
+   The port is idle again only once the returned acknowledge has crossed back
+   and been seen low for four cycles, so it takes the next request at edge
+   m+7 at the earliest. That request's ``reg_ack`` rises at edge m+10, which is
+   nine cycles after a request raised in cycle m+1.
 
 ``reg_ack`` and ``reg_rdata`` are registered in the ``reg_clk`` domain.
 ``reg_rdata`` holds its value until the next read completes.
@@ -494,10 +514,10 @@ A read goes as follows, all in ``reg_clk`` cycles:
      - Contents
    * - 0x00 to 0x21
      - ``spec_map[e]``
-     - Speculative map entry e in bits 8:0
+     - Speculative map entry e in bits 8:0, 0 above
    * - 0x40 to 0x61
      - ``retire_map[e]``
-     - Retirement map entry e in bits 8:0
+     - Retirement map entry e in bits 8:0, 0 above
    * - 0x80
      - ``groups``
      - Groups dispatched
@@ -515,13 +535,15 @@ A read goes as follows, all in ``reg_clk`` cycles:
      - Cycles in which a group waits for a credit
    * - 0x85
      - ``stall_flush``
-     - Cycles in which a flush restore is in progress
+     - Cycles 1 and 2 after a branch flush and cycles 1 to 3 after a full
+       flush (``flush_valid`` at the pins in cycle 0), a cycle once when
+       restores overlap
    * - 0x86
      - ``free_tags``
-     - Tags in the free list after the head, in bits 9:0
+     - Tags in the free list after the head, in bits 9:0, 0 above
    * - 0x87
      - ``free_snapshots``
-     - Snapshots not held, in bits 6:0
+     - Snapshots not held, in bits 6:0, 0 above
    * - 0x88
      - ``num_pregs``
      - ``NUM_PREGS``
@@ -531,6 +553,14 @@ A read goes as follows, all in ``reg_clk`` cycles:
    * - 0x8A
      - ``full_flushes``
      - Flushes taken with ``flush_full`` high (retirement-map restores)
+
+A cycle in which the group in rename lacks both tags and a snapshot counts in
+both ``stall_tag`` and ``stall_snapshot``. For these two counters and
+``stall_credit``, a wait is taken from the group's transfer on decode to the
+input at the pins that ends it (a returned tag, a snapshot release or a credit
+pulse). Where the counted cycles of a wait start and end against the pins is
+free. Once a wait stalls the group, each cycle by which it is longer adds
+exactly one to its counter.
 
 Other addresses read 0. Counters are 32 bits, wrap, and are cleared only by
 the core reset. A counter counts only in cycles outside the core reset, so a
@@ -549,9 +579,11 @@ other to be asserted.
 
 Core reset (``rst_n``):
 
-- Minimum length: 64 cycles of ``clk``, with ``clk`` running. At the nominal
-  clocks this also covers five cycles of ``reg_clk``, which lets an acknowledge
-  already on its way to ``reg_clk`` arrive before the core answers again.
+- Minimum length: 64 cycles of ``clk``, with ``clk`` running. While a read is
+  in progress the reset must also last five cycles of ``reg_clk``, which lets
+  an acknowledge already on its way to ``reg_clk`` arrive before the core
+  answers again. The 64 ``clk`` cycles (80 ns) cover this for a ``reg_clk``
+  period of up to 16 ns.
 - While ``rst_n`` is low, and from the moment it falls, ``dec_ready``,
   ``dsp_valid`` and ``dsp_credit_ready`` are low, and no transfer is taken on
   any port. Writeback, retire, flush and credit inputs are ignored.

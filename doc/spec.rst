@@ -196,9 +196,10 @@ which crosses back. ``reg_rdata`` and ``reg_ack`` are ``reg_clk`` flops.
 
 - The holding register is not reset, so an acknowledge already in flight
   during a core reset still returns the word captured for its request.
-- The core reset lasts at least 64 ``clk`` cycles, longer than five
-  ``reg_clk`` cycles, so that acknowledge reaches ``reg_clk`` while the core is
-  still held.
+- The core reset lasts at least 64 ``clk`` cycles, and during a read at
+  least five ``reg_clk`` cycles as well, so that acknowledge reaches
+  ``reg_clk`` while the core is still held. The 64 ``clk`` cycles cover the
+  five for a ``reg_clk`` period of up to 16 ns.
 - After ``reg_ack`` falls, the ``reg_clk`` side takes no new request until it
   has seen the returned acknowledge low for four cycles. A stale acknowledge
   from a core that answered the old request again after its reset therefore
