@@ -3,7 +3,7 @@ CONFIG := signoff/renamer.toml
 JOBS ?= 8
 SIGNOFF := signoff run $(CONFIG) -j $(JOBS)
 
-.PHONY: help lock bench mutants coverage unit params reset-x scan unit-count early ci signoff handoff check-handoff check-handoff-faults \
+.PHONY: help lock bench mutants coverage unit params reset-x reset-paths scan unit-count early ci signoff handoff check-handoff check-handoff-faults \
 	compare-views check-compare-faults check-spares check-figures check-spares-faults check-figures-faults
 
 help:
@@ -12,6 +12,7 @@ help:
 	@echo "make unit       unit tests of the free list, snapshots and register port"
 	@echo "make params     testbench at NUM_PREGS 320 and 512"
 	@echo "make reset-x    four-state reset simulation in Icarus"
+	@echo "make reset-paths  no kept register has its reset in its enable, clock gate or data (RTL and damaged copies)"
 	@echo "make scan       shift simulation through every scan chain"
 	@echo "make unit-count cells by unit from a hierarchical synthesis"
 	@echo "make place      synthesis and the flow through placement"
@@ -58,6 +59,10 @@ params:
 
 reset-x:
 	bash tests/sim/reset_x.sh
+
+reset-paths:
+	python3 scripts/check_reset_paths.py
+	bash tests/reset/reset_paths_damaged.sh
 
 SCAN_DB ?= build/renamer/6_final.odb
 

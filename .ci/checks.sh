@@ -38,6 +38,8 @@ step bench signoff_partial signoff run signoff/renamer.toml -j 8 --only lock,des
 step coverage signoff_partial signoff run signoff/renamer.toml -j 8 --only coverage --out build/signoff/ci_coverage
 step mutants signoff_partial signoff run signoff/renamer.toml -j 8 --only mutants --out build/signoff/ci_mutants
 step unit bash tests/unit/run.sh
+step reset_paths python3 scripts/check_reset_paths.py
+step reset_paths_faults bash tests/reset/reset_paths_damaged.sh
 
 # FLOW THROUGH GLOBAL PLACEMENT
 step flow make ci-flow

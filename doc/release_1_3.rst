@@ -46,9 +46,15 @@ RTL
 
 eco/flush_counters_rtl.patch and eco/flush_counters_bench.patch of release
 1.2's commit are applied to rtl/, tb/ and tests/ unchanged. The locked
-testbench is release 1.2's. No other RTL change is planned. A change that a
-report of this release gives a reason for is named in its commit and in the
-run record.
+testbench is release 1.2's.
+
+The register port's holding register (``hold_word``) keeps its value through
+a core reset, and its load enable no longer carries the asynchronously
+asserted core reset. It comes from ``core_request`` and ``core_ack`` alone,
+so reset-net skew can no longer let ``core_ack`` rise while ``hold_word``
+keeps the previous read's word. scripts/check_reset_paths.py checks the
+rule on the RTL for every register kept through either reset. No other RTL
+change is made.
 
 Where the area went
 -------------------

@@ -196,6 +196,13 @@ which crosses back. ``reg_rdata`` and ``reg_ack`` are ``reg_clk`` flops.
 
 - The holding register is not reset, so an acknowledge already in flight
   during a core reset still returns the word captured for its request.
+- Its load enable is formed from ``core_request`` and ``core_ack`` alone,
+  and the core reset reaches neither that enable nor the word. A reset
+  asserted anywhere in the capture cycle then leaves either the whole word
+  with its acknowledge, or no acknowledge, and ``core_request`` stays low
+  for the rest of the reset. The same holds for every ``reg_clk`` register
+  against the core reset, and for every ``clk`` register against the
+  register-port reset.
 - The core reset lasts at least 64 ``clk`` cycles, and during a read at
   least five ``reg_clk`` cycles as well, so that acknowledge reaches
   ``reg_clk`` while the core is still held. The 64 ``clk`` cycles cover the

@@ -66,6 +66,20 @@ and checks every gate's enable in every cycle against the specification's
 clocking table, with the values against reference models. It failed on
 eight broken copies, among them a busy gate held open and a map gate without
 its restore term.
+
+Zero-delay simulation gives every flop an asynchronously asserted reset at
+the same instant, so it can't show a race between a reset and a register
+that must keep its value through it. scripts/check_reset_paths.py reads the
+RTL into Yosys and traces the data, enable and clock-gate cones of every
+such register (the holding register and every ``reg_clk`` register against
+the core reset, every ``clk`` register against the register-port reset) back
+to registers and ports. It fails when a cone reaches the reset that the
+register is kept through. tests/reset/reset_paths_damaged.sh runs it on the
+RTL and on six damaged copies (the core reset in the holding register's load
+enable, as a plain multiplexer too, in its data and in its clock gate's
+enable, and in the enable and synchronous reset of ``cross_address``), each of
+which must fail naming the register and the input. The macros' inputs are not
+traced, since no memory content is kept through a reset.
 Each script was seen to fail on a broken copy of the design.
 
 tests/power/enable_counts.sh runs the workload test with a probe bound into

@@ -47,6 +47,7 @@ step scan_hops env DESIGN_DB=$results/6_final.odb DESIGN_SPEF=$results/6_final.s
 # SIMULATIONS
 step scan bash tests/scan/shift_sim.sh $results/6_final.odb
 step reset_x bash $sources/tests/sim/reset_x.sh
+step reset_paths python3 $sources/scripts/check_reset_paths.py
 step unit bash $sources/tests/unit/run.sh
 step params bash $sources/tests/sim/run_params.sh
 

@@ -85,7 +85,7 @@ reason = "scan flops are swapped in and stitched into 24 chains after synthesis"
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
-reason = "each reset is asserted asynchronously and released through its own two-flop synchronizer"
+reason = "each reset is released through its own two-flop synchronizer, and its asynchronously asserted output reaches only registers that it clears, never the load enable, clock gate or data of a register kept through it (the holding word and every reg_clk register for the core reset, every clk register for the register-port reset), as scripts/check_reset_paths.py shows on the RTL"
 
 [[crossing]]
 scheme = "synchroniser"
