@@ -13,7 +13,8 @@ running the ECO stage. Rows E17 to E19 come from the ECO's runs r16 and
 r17. Rows A1 to A10 come from the review of the release 1.3 plan
 (doc/release_1_3.rst), which worked its cases on the tree-stage and
 global-route databases of run r18 with OpenSTA probes and recomputed its
-figures. Later faults found by our own work get rows after these.
+figures. Later faults found by our own work get rows after these, from B1
+on.
 
 .. list-table::
    :header-rows: 1
@@ -501,3 +502,19 @@ figures. Later faults found by our own work get rows after these.
      - note
      - runs/r18_release_1_3_base.rst
      - the record
+   * - B1
+     - A core reset asserted late in the cycle in which the holding register
+       captures a read. The asynchronously asserted reset reached
+       ``hold_word``'s load enable (``!rst`` in ``hold_load``) and
+       ``core_ack``'s synchronous reset by different paths, so with
+       reset-net skew ``core_ack`` could rise while ``hold_word`` kept the
+       previous read's word or a mix of two. ``reg_clk`` then returned that
+       word as the answer. Zero-delay simulation can't show it.
+     - serious
+     - The load enable is ``core_request && !core_ack``. A capture at the
+       reset's first edge is whole, and ``core_request`` is low for the rest
+       of the reset. No other register kept through either reset has that
+       reset in its enable, clock gate or data.
+     - scripts/check_reset_paths.py in CI and the project checks (fails on
+       the RTL before the fix, and on six damaged copies); bench runs
+       ``reset_core`` and ``reset_both``; run r20

@@ -303,9 +303,10 @@ scan and every figure that is an estimate.
 Release 1.1 froze the RTL again at commit ebfec59, after the clock gates
 whose reason is measured in runs/r13_clock_gating.rst. Release 1.0 froze it
 at commit 9473ee8. Release 1.3 lifts the freeze for the flush counters of
-release 1.2, applied to the RTL unchanged, and for any change that a report
-of its run gives a reason for, named in its commit and run record. CI runs
-the coverage check.
+release 1.2, applied to the RTL unchanged, and for one fix in the register
+port (commit 10fc69f): the holding register's load enable no longer carries
+the asynchronously asserted core reset (doc/design_review.rst, row B1). CI
+runs the coverage check.
 
 ## Use
 
@@ -319,10 +320,11 @@ The test command, which CI runs, is:
     make ci
 
 It runs the lock, design and testbench checks, the coverage check, the
-mutant draw, the unit tests, synthesis and the flow through placement, the early sign-off on the placed database, the
-floorplan checks, the scan shift simulation and the spare-cell check on the
-placed database. It
-ends with a line of passed and failed steps.
+mutant draw, the unit tests, the reset path check on the RTL and on damaged
+copies, synthesis and the flow through placement, the early sign-off on the
+placed database, the floorplan checks, the scan shift simulation and the
+spare-cell check on the placed database. It ends with a line of passed and
+failed steps.
 
 | Target | What it does |
 |---|---|
@@ -331,6 +333,7 @@ ends with a line of passed and failed steps.
 | `make unit` | unit benches of the free list, snapshots, register port and clock gates |
 | `make params` | testbench at `NUM_PREGS` 384 and 512 |
 | `make reset-x` | four-state reset simulation in Icarus |
+| `make reset-paths` | no register kept through a reset has that reset in its load enable, clock gate or data (scripts/check_reset_paths.py on the RTL), and the check on damaged copies |
 | `make scan` | shift simulation through every scan chain of the final database (`SCAN_DB` names another) |
 | `make unit-count` | cells by unit from a hierarchical synthesis, into runs/excerpts/unit_count.txt |
 | `make place` | cell list, synthesis, floorplan, grid, scan and placement |
