@@ -141,14 +141,16 @@ global_route -end_incremental -congestion_report_file $reports/5_2_eco_congestio
 
 # DETAILED ROUTE
 # With no net touched the routing stands as it is, and the router is not run.
-# A partial route that ends with faults after three iterations is dropped,
-# and every signal wire is routed again from the kept guides, as releases 1.0
-# and 1.1 did (112 minutes on 8 threads in run r15). A pin without an access
-# point (DRT-1231) on a cell that the repair left alone stops the partial
-# route too (runs r08 and r10), and takes the same way.
+# A partial route that still has faults after 16 iterations is dropped, and
+# every signal wire is routed again from the kept guides, as releases 1.0 and
+# 1.1 did (112 minutes on 8 threads in run r15). The partial route starts
+# from about 7,000 faults and the full route from 36,000, which took eight
+# iterations (run r20). A pin without an access point (DRT-1231) on a cell
+# that the repair left alone stops the partial route too (runs r08 and r10),
+# and takes the same way.
 if {$nets} {
     set_thread_count 12
-    set partial [catch {detailed_route -output_drc $reports/5_2_eco_drc_partial.rpt -droute_end_iter 3 -verbose 1} message]
+    set partial [catch {detailed_route -output_drc $reports/5_2_eco_drc_partial.rpt -droute_end_iter 16 -verbose 1} message]
     if {$partial} {
         puts "eco: partial route stopped: $message"
         set faults -1
