@@ -418,7 +418,7 @@ on.
        its port registers are clocked no later than the mean at FF (two
        buffers). In r18's trial that took the tree stage from 11,568 to
        11,473 um2 of design area.
-     - sign-off goal ``cell_area_um2`` (open until the next full run)
+     - sign-off goal ``cell_area_um2``: 9,944.8 um2 in run r20
    * - A2
      - The tree stage of r18 left 2,500 hold buffers and global routing
        added 218, 2,718 against the goal of 2,500. 1,657 stood behind input
@@ -427,7 +427,7 @@ on.
      - serious
      - The same shortening of the delay chain; 1,209 hold buffers after the
        tree stage in r18's trial.
-     - project check ``hold_buffers`` (open until the next full run)
+     - project check ``hold_buffers``: 947 in run r20
    * - A3
      - The chains ordered in 2 ps bins of FF arrival left 27 hops that
        capture 5.1 to 11.8 ps later at SS (chain 3, position 27,
@@ -439,7 +439,8 @@ on.
        r18's trial database 9 and 1 hops stayed late at FF and SS (worst
        7.8 and 16.6 ps), because gated and ungated branches scale
        differently between the corners.
-     - project check ``scan_hops`` on the final database (open)
+     - project check ``scan_hops`` on the final database: 18 late hops at
+       SS and 6 at FF in run r20, worst 7.3 ps (open, signoff/pending)
    * - A4
      - The spine tap had only an upper bound, so the west spine took a net
        at 54.1 ps and the east one at 81.0 ps at FF. The west macros' gate
@@ -457,21 +458,24 @@ on.
        r16).
      - minor
      - The rule stays, because the clock nets of the new base must keep
-       it over their whole length. A DRT-1231 stop routes the named cell's
-       nets again, twice at most. The plan (doc/release_1_3.rst) says so.
-     - ECO stage log and sign-off ``routing`` (open until the next full
-       run)
+       it over their whole length. With the clock wires kept, run r19's
+       route left 3,552 M1 spacing faults at clock buffer pins, so the
+       stage routes every clock net again with the touched nets. A partial
+       route with faults after 16 iterations, or a DRT-1231 stop, falls
+       back to rerouting every signal wire.
+     - ECO stage log and sign-off ``routing`` in run r20 (0 faults after
+       seven iterations); scripts/check_clock_rules.py on the final DEF
    * - A6
      - With the fanout limit at 64, setup at SS was -2.66 ps after the tree
        and -24.1 ps after global-route repair (release 1.1: -2.97 ps). The
        worst paths run from ``u_core_reset.rst_n_out`` to ``dsp_dst_tag``
        through nets of fanout 42 and 35.
      - minor
-     - None yet. At placement the limit of 64 took setup from -27.9 to
-       +17.3 ps; the two limits were not compared at global route. Setup
-       at global route stays within the flow's -25 ps gate for detailed
-       routing.
-     - sign-off ``slack`` at SS (open)
+     - The limit stays at 64. Run r20 built the same commit with 24 as
+       well, through global route: setup -24.2 against -14.9 ps, 1,457
+       against 926 hold buffers and 89,435 against 88,230 instances, for
+       10.8 um2 less standard-cell area (9,932.0 against 9,942.8 um2).
+     - run r20 (both limits at global route); sign-off ``slack`` at SS
    * - A7
      - Chain ends chosen within 30 ps of the mean at FF made a gated map
        flop the last end of chain 11, 47.2 ps early at SS after the tree
@@ -483,7 +487,8 @@ on.
        in r18's trial. The specification and the integration notes say how
        the ends are chosen from release 1.3 on, and rows R11 and G1 hold for
        releases up to 1.2.
-     - sign-off port skew in ``func`` at SS, TT and FF (open)
+     - sign-off port skew in ``func`` at SS, TT and FF: 51.4 ps at SS in
+       run r20, from the tree stage (48.6 ps there), under 62.5 ps
    * - A8
      - The plan gave the spares as 49.0 um2, without their 80 tie cells
        (3.5 um2), which the area goal counts.

@@ -456,6 +456,41 @@ run r17 the hand-off check passed, and the comparison found:
 - Register map: doc/interface.rst gives 0x89 and 0x8A, which read 0 in
   releases 1.0 and 1.1. No port, latency or rate changed.
 
+Release 1.3 views
+-----------------
+
+Release 1.3 is a new layout of the same ports, pins, pin order and outline,
+built from synthesis with the flush counters in the RTL (run r20). Its views
+come from the same scripts under the same file names in build/handoff/. The
+hand-off check passed on them (1,130 ports in the LEF and both Liberty
+views, 1,035 south and 95 north pins in order). Release 1.2's views were
+not at hand in r20's build folder, so scripts/compare_views.py did not run
+against them. The release 1.2 figures below come from its record (run
+r17).
+
+- renamer.lef and renamer.pins: outline and pin order as the hand-off check
+  holds them to the die and to pins/renamer.pins, which are unchanged since
+  release 1.0. The abstract was not compared file to file with release
+  1.2's.
+- renamer_ss.lib and renamer_ff.lib: every value changes with the new
+  layout. At SS the ``clk`` pin's max clock tree path is 447.6 ps (467.7 ps
+  in release 1.2) and its min clock tree path 182.4 ps (355.4 ps), because
+  the snapshot macros are clocked early from two spines.
+  The area is 11,227.8 um2 (11,789.3 um2).
+- The SDC files: the same constraints. The mean ``clk`` arrival at the
+  registers is 372.1 ps at SS (385.4 ps in release 1.2) and 226.8 ps at FF,
+  so every port budget written as budget plus mean arrival moves with it.
+- renamer.v and renamer_logic.v: a new netlist, so cell and net names differ
+  from release 1.2's throughout. It holds the 440 spare cells and their 80
+  ties (``spare_*`` and ``tie_spare_*``, see Spare cells).
+- Scan: 24 chains again, longest 259 flops (319 in release 1.2), ordered by
+  clock arrival. The test program takes the chain order from the netlist.
+- renamer.gds and both SPEF files are a new layout.
+- The register map, ports, latency and rate are release 1.2's. The holding
+  register's load enable no longer depends on the core reset (Clocks and
+  resets), which changes no behaviour at the ports in a zero-delay
+  simulation.
+
 Estimates and unchecked items
 -----------------------------
 

@@ -157,10 +157,14 @@ ECO stage
 ---------
 
 The timing ECO after detailed routing keeps its repair and threshold swaps,
-but routes again only the nets of new, moved and resized cells, where
-releases 1.0 and 1.1 rerouted every signal wire (112 minutes in run r15). A
-threshold swap keeps the footprint and pins, so its nets stand. The clock
-nets keep their double-spacing rule, which release 1.2's ECO lifted for its
-routes and which left 217 clock nets without it. Should the router stop on
-a pin without an access point (DRT-1231), the stage routes the named cell's
-nets again, twice at most.
+but routes again only the nets of new, moved and resized cells together with
+every clock net, where releases 1.0 and 1.1 rerouted every signal wire
+(112 minutes in run r15). A threshold swap keeps the footprint and pins, so
+its nets stand. The clock nets keep their double-spacing rule, which release
+1.2's ECO lifted for its routes. Kept from the first route, their wires broke
+M1 spacing at 3,552 clock buffer pins once the router ran again (run r19),
+so they are routed afresh with the rule. A partial route that still has
+faults after 16 iterations, or that stops on a pin without an access point
+(DRT-1231), is dropped for a reroute of every signal wire. In run r20 the
+partial route of 1,229 nets reached 0 faults in seven iterations and
+35 minutes.

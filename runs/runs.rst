@@ -195,10 +195,22 @@ Runs
      - 0 (before the ECO)
      - 9,990
      - r19_release_1_3_base.rst
+   * - r20
+     - release 1.3 from an empty build folder: detailed routing at 0 faults
+       in 82 minutes, ECO stage's partial route with every clock net at 0
+       faults, views, SIGNOFF PASS with its three goals; scan hop figure
+       open
+     - +4.5
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - 9,945
+     - r20_release_1_3.rst
 
 Slack is at SS (hold at the worse of SS and FF from r05 on), with ideal clocks up to r04,
 5% derates and the specification's uncertainty. Cell area leaves out the macros (1,434 um2).
-The figures of r07, r10, r12, r15 and r17 are the sign-off tool's, on extracted parasitics. Those of
+The figures of r07, r10, r12, r15, r17 and r20 are the sign-off tool's, on extracted parasitics. Those of
 r14 are the flow's, on extracted parasitics before the ECO. Those of r16 are the ECO stage's on
 its extracted first route, after its threshold swaps. Those of r18 and r19 are the flow's, on
 global routes.

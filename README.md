@@ -8,72 +8,80 @@ to dispatch over a credit link. Branch snapshots are held in eleven SRAMs and
 the free list in two register files. The block is built for ASAP7 with the
 yield-approved cell list at 800 MHz (SS, 0.63 V, 100 C).
 
-Release 1.2 is **signed off**. It adds two read-only counters to the
-register port, `branch_flushes` at 0x89 and `full_flushes` at 0x8A, as a
-functional ECO on release 1.1's routed database (doc/eco.rst), and keeps the
-ports, pins, pin order, outline, clock tree and placement of release 1.1.
-Run r17 ended in SIGNOFF PASS with 29 checks passed and the ECO's four goals
-met: 492 cells added, 1,457 nets rerouted, 57.5 mW on the workload and
-21.0 mW of clock, register and logic power (runs/r17_release_1_2.rst). The
-project checks passed on the ECO's database. Releases 1.1 and 1.0 stay
-signed off.
-
-Main now carries the counters of release 1.2 in its RTL and testbench, and
-is the base of release 1.3, which is **not signed off** yet (see Release 1.3
-below). Release 1.3 is built again from this RTL, with the area that repair
-and hold fixing took recovered and with spare cells for metal-only fixes.
-Every release before it builds from its own commit (see Release 1.2,
-Release 1.1 and Release 1.0).
+Release 1.3 is **signed off**. It is a new layout of release 1.2's function,
+built from synthesis with the flush counters in the RTL and with one fix in
+the register port: the holding register's load enable no longer carries the
+asynchronously asserted core reset (doc/design_review.rst, row B1). It keeps
+the ports, pins, pin order, outline, macros, clocks and constraints, gives
+back the area that repair and hold fixing took in releases 1.1 and 1.2, and
+carries 440 spare cells for metal-only fixes. Run r20 ended in SIGNOFF PASS
+with 28 checks passed and its three goals met: 9,944.8 um2 of standard
+cells, 56.9 mW on the workload and 20.4 mW of clock, register and logic
+power (runs/r20_release_1_3.rst). The project checks passed except the scan
+hop figure, which stays open (see Status). Releases 1.2, 1.1 and 1.0 stay
+signed off, and each builds from its own commit (see Release 1.3 and the
+sections after it).
 
 Release 1.1 keeps the function, ports, clocks, outline, pin order and targets
 of release 1.0, and gates the macros' clocks and the registers by entry,
 which takes the power on the workload from 88.1 mW to 58.7 mW and the clock,
-register and logic power from 25.1 mW to 21.8 mW.
+register and logic power from 25.1 mW to 21.8 mW. Release 1.2 adds two
+read-only counters to the register port, `branch_flushes` at 0x89 and
+`full_flushes` at 0x8A, as a functional ECO on release 1.1's routed
+database (doc/eco.rst).
 
 Setup, hold and the other slack checks pass in both modes at SS, TT and FF
-in both later releases, with routing, clocks, slew, port skew, IR drop, DRC,
-LVS, equivalence, crossings and the gate-level testbench. The instance count
-stays over the planned figure (see Status).
+in every release since 1.1, with routing, clocks, slew, port skew, IR drop,
+DRC, LVS, equivalence, crossings and the gate-level testbench. The instance
+count stays over the planned figure (see Status).
 
-[![Routed block](runs/img/final_r17_small.png)](runs/img/final_r17.png)
+[![Routed block](runs/img/final_r20_small.png)](runs/img/final_r20.png)
 
-The picture is the final database of release 1.2 (run r17), drawn by
+The picture is the final database of release 1.3 (run r20), drawn by
 flow/route_image.py with the routing layers M2 to M7 and no cell outlines,
 and reduced to a third by scripts/small_image.py (the full-size picture is
-runs/img/final_r17.png; release 1.1's is runs/img/final_r15.png): snapshot
-SRAMs in two rows along the north edge, free-list register files against the
-east edge, all data pins on the south edge. The ECO's cells lie by the
-register port and are not told apart at this scale.
+runs/img/final_r20.png; release 1.2's is runs/img/final_r17.png and release
+1.1's runs/img/final_r15.png): snapshot SRAMs in two rows along the north
+edge, free-list register files against the east edge, all data pins on the
+south edge. The spare clusters are not told apart at this scale.
 
 ## Targets
 
-| Target | Limit | 1.2 (r17 sign-off) | 1.1 (r15 sign-off) |
-|---|---|---|---|
-| Setup slack, `func` and `shift`, SS, TT and FF | not negative | +3.1 ps (`func`, SS) | +3.2 ps |
-| Hold slack, `func` and `shift`, SS, TT and FF | not negative | +5.1 ps (FF) | +6.9 ps |
-| Port skew from the mean | 62.5 ps | 27.9 ps (SS) | 31.0 ps |
-| Clock slew at TT | at most 60 ps | 40.1 ps, none over | 37.9 ps |
-| Slew at SS | at most 320 ps | none over | none over, worst 301.3 ps |
-| Routing | no fault | none | none |
-| Static IR drop | 2% per rail | 0.61% VSS, 0.67% VDD | 0.62%, 0.69% |
-| DRC, LVS | no fault | pass (LVS traces metal to pins, the kit has no LVS deck) | pass |
-| Power on the workload, TT | at most 75.0 mW | 57.5 mW (macros as their Liberty states plus the specification's 29.0 mW, so an estimate) | 58.7 mW |
-| Clock, register and logic power, TT | at most 22.6 mW | 21.0 mW | 21.8 mW |
-| Cells added by the ECO (goal of 1.2) | at most 1,500 | 492 | |
-| Nets rerouted by the ECO (goal of 1.2) | at most 5,000 | 1,457 | |
-| Throughput (`groups_per_kcycle`) | at least 1000 | 1000 (bench `workload`) | 1000 |
-| Latency, decode pins to dispatch pins | at most 5 cycles | 5 (bench `workload`) | 5 |
-| Flush to first renamed group | at most 4 cycles | 4, 3 for a branch flush (bench `workload`) | 4 |
-| Coverage, lines and branches | at least 90% | 100% | 100% |
-| Instances | about 50,000 | 93,684 placed (open; corrected planned size in doc/spec.rst) | 93,192 placed, 88,104 synthesized |
-| Outline | fixed at RTL freeze | 205.2 x 102.6 um die, 203.04 x 101.52 um core | the same |
-| Starting utilization | 53% | 52.8% at floorplan (release 1.1's), 57.9% final | 52.8%, 58.0% final |
-| SLVT share | at most 28% | 9.0% of logic instances | 8.9% |
-| Cell list | no banned cell | none in the patched netlist or in the ECO's databases | none |
-| Scan chains | at most 400 flops | 24 chains, longest 319, shift simulation passes | longest 256 |
-| Flush refill read | not negative | +15.0 ps at SS on the ECO's final database | +15.0 ps at SS |
+| Target | Limit | 1.3 (r20 sign-off) | 1.2 (r17 sign-off) | 1.1 (r15 sign-off) |
+|---|---|---|---|---|
+| Setup slack, `func` and `shift`, SS, TT and FF | not negative | +4.5 ps (`func`, SS) | +3.1 ps (`func`, SS) | +3.2 ps |
+| Hold slack, `func` and `shift`, SS, TT and FF | not negative | +3.8 ps (FF) | +5.1 ps (FF) | +6.9 ps |
+| Port skew from the mean | 62.5 ps | 51.4 ps (SS) | 27.9 ps (SS) | 31.0 ps |
+| Clock slew at TT | at most 60 ps | 43.4 ps, none over | 40.1 ps, none over | 37.9 ps |
+| Slew at SS | at most 320 ps | none over, worst 312.7 ps | none over | none over, worst 301.3 ps |
+| Routing | no fault | none | none | none |
+| Static IR drop | 2% per rail | 0.74% VSS, 0.86% VDD | 0.61% VSS, 0.67% VDD | 0.62%, 0.69% |
+| DRC, LVS | no fault | pass | pass (LVS traces metal to pins, the kit has no LVS deck) | pass |
+| Power on the workload, TT | at most 75.0 mW | 56.9 mW | 57.5 mW (macros as their Liberty states plus the specification's 29.0 mW, so an estimate) | 58.7 mW |
+| Clock, register and logic power, TT | at most 22.6 mW | 20.4 mW | 21.0 mW | 21.8 mW |
+| Standard-cell area, spares included (goal of 1.3) | at most 10,000 um2 | 9,944.8 um2 | 10,507.6 um2 | 10,444.7 um2 |
+| Hold buffers (goal of 1.3) | at most 2,500 | 947 | 5,511 | 5,421 |
+| Scan hops captured over 5 ps late, SS and FF (goal of 1.3) | none | 18 at SS, 6 at FF, worst 7.3 ps (open) | not measured | 57 at SS, 38 at FF |
+| Spare cells (goal of 1.3) | at least 400, every cell within 30 um | 440 in 40 clusters, worst 28.1 um | none | none |
+| Clock nets keep their spacing rule | beyond 1 um pin stubs | 398 nets pass | 199 nets fail | pass |
+| Cells added by the ECO (goal of 1.2) | at most 1,500 | | 492 | |
+| Nets rerouted by the ECO (goal of 1.2) | at most 5,000 | | 1,457 | |
+| Throughput (`groups_per_kcycle`) | at least 1000 | 1000 | 1000 (bench `workload`) | 1000 |
+| Latency, decode pins to dispatch pins | at most 5 cycles | 5 | 5 (bench `workload`) | 5 |
+| Flush to first renamed group | at most 4 cycles | 4 | 4, 3 for a branch flush (bench `workload`) | 4 |
+| Coverage, lines and branches | at least 90% | 100% | 100% | 100% |
+| Instances | about 50,000 | 88,251 placed, 85,950 synthesized (open) | 93,684 placed (open; corrected planned size in doc/spec.rst) | 93,192 placed, 88,104 synthesized |
+| Outline | fixed at RTL freeze | the same | 205.2 x 102.6 um die, 203.04 x 101.52 um core | the same |
+| Starting utilization | 53% | 50.4% at floorplan, 53.9% placed, 55.2% final | 52.8% at floorplan (release 1.1's), 57.9% final | 52.8%, 58.0% final |
+| SLVT share | at most 28% | 3.9% of logic instances | 9.0% of logic instances | 8.9% |
+| Cell list | no banned cell | none | none in the patched netlist or in the ECO's databases | none |
+| Scan chains | at most 400 flops | 24 chains, longest 259, shift simulation passes | 24 chains, longest 319, shift simulation passes | longest 256 |
+| Flush refill read | not negative | +13.5 ps at SS | +15.0 ps at SS on the ECO's final database | +15.0 ps at SS |
 
-The 1.2 figures come from run r17 and the 1.1 figures from run r15. The power
+The 1.3 figures come from run r20. Release 1.3's starting utilization is
+50.4% because the outline stays fixed while the synthesized netlist shrank
+(ABC's area script); the floorplan check on the placed and final databases
+(53 to 75%) passes. The 1.2 figures come from run r17 and the 1.1 figures from run r15. The power
 of release 1.2 is measured on its own bench, whose workload run is 250 ns
 longer (it also reads 0x89 and 0x8A), so its energy on the run rose by 3.8%
 while its mean power fell (runs/r17_release_1_2.rst, Before and after).
@@ -81,40 +89,62 @@ runs/signoff.csv, written by `signoff run --record` in both runs, holds their
 sign-off figures under `renamer_eco` and `renamer`. Every run is listed in
 runs/runs.rst.
 
-## Release 1.3 (in progress)
+## Release 1.3
 
-The plan is doc/release_1_3.rst and its review rows A1 to A10 are in
-doc/design_review.rst. Its goals are at most 10,000 um2 of standard cells
-with the spares (a sign-off goal in signoff/renamer.toml, beside both power
-goals), at most 2,500 hold buffers, no scan hop that captures more than
-5 ps later than it launches, and at least 400 spare cells within 30 um of
-every standard cell. The flow now maps with ABC's area script, sets the flow
+Release 1.3 was built on commit fac5aae by run r20 on 2026-12-26, from an
+empty build folder, with `make route` and then `make gds` and
+`make signoff RECORD=--record JOBS=8` (about 3.5 h on 8 threads, detailed
+routing on 12). The sign-off ended in SIGNOFF PASS with 28 checks passed,
+its three goals among them, and wrote runs/signoff.csv. `signoff run
+signoff/renamer.toml --release` on the same final database then ended in
+SIGNOFF PASS with 29 checks passed, its record check among them
+(runs/excerpts/r20_release.txt). The commits after fac5aae
+change documents, records and signoff/pending; no input of a stage
+changed. It builds from a clean checkout with
+
+    make signoff RECORD=--record    # flow to GDS, views, sign-off, project checks (about 3.5 h from empty)
+
+The plan is doc/release_1_3.rst, with review rows A1 to A10 and B1 in
+doc/design_review.rst. The flow maps with ABC's area script, sets the flow
 fanout limit to 64, clocks the snapshot macros early from two spines,
 removes leaf buffers below small register gates, shortens the delay chain
-above the ungated register tree, repairs hold with a 5 ps margin, orders the
-scan chains by clock arrival, places 440 spare cells in 40 clusters, and
-routes the ECO stage's changes alone.
+above the ungated register tree, repairs hold with a 5 ps margin, orders
+the scan chains by clock arrival, places 440 spare cells in 40 clusters,
+and in its ECO stage routes the changed nets together with every clock net,
+so that the clock nets keep their double-spacing rule. Runs r18 and r19
+(runs/r18_release_1_3_base.rst, runs/r19_release_1_3_base.rst) found where
+the area went and tried each step.
 
-Run r18 (runs/r18_release_1_3_base.rst) found where the area and the hold
-buffers of release 1.1 came from and tried each step. Run r19 is the second
-base: on its global routes, before detailed routing, the flow reads
+The views are written to build/handoff/ by the same scripts and under the
+same file names as before (see Hand-off views). The hand-off check passed
+on them. Release 1.2's views were not at hand for scripts/compare_views.py,
+so doc/integration.rst (Release 1.3 views) gives the changes from release
+1.2's record.
 
-| Figure | r19, global route | Release 1.2 final (r17) |
+Before and after, by class, from the sign-off's power tables split by
+scripts/power_table.py (runs/excerpts/power_1_2.txt and power_1_3.txt,
+area from the LEF sizes):
+
+| Class | 1.2 cells | 1.2 um2 | 1.2 mW | 1.3 cells | 1.3 um2 | 1.3 mW |
+|---|---|---|---|---|---|---|
+| Logic | 71,905 | 6,855.5 | 5.66 | 70,607 | 6,498.6 | 5.48 |
+| Repair buffers | 7,514 | 648.2 | 4.71 | 7,784 | 803.6 | 4.99 |
+| Hold buffers | 5,511 | 401.8 | 0.64 | 947 | 69.0 | 0.21 |
+| Port buffers | 1,126 | 82.1 | 0.41 | 1,127 | 82.2 | 0.52 |
+| Clock tree | 1,276 | 265.1 | 4.20 | 914 | 181.4 | 3.91 |
+| Registers | 5,995 | 2,187.2 | 5.22 | 5,995 | 2,189.9 | 5.15 |
+| Clock gates | 208 | 61.1 | 0.15 | 208 | 61.1 | 0.15 |
+| Ties | 149 | 6.5 | 0.00 | 149 | 6.5 | 0.00 |
+| Spares and their ties | | | | 520 | 52.5 | 0.00 |
+| Standard cells | 93,684 | 10,507.6 | 21.00 | 88,251 | 9,944.8 | 20.41 |
+| Macros, their Liberty power | 13 | 1,433.7 | 7.51 | 13 | 1,433.7 | 7.51 |
+
+| Figure | 1.2 (r17) | 1.3 (r20) |
 |---|---|---|
-| Standard-cell area, spares included | 9,989.5 um2 | 10,507.6 um2 |
-| Hold buffers | 1,398 | 5,511 |
-| Setup and hold slack (flow, estimated) | +0.75 ps at SS, +4.2 ps at FF | sign-off +3.1 and +5.1 ps |
-| Placed instances | 88,866 | 93,684 |
-
-These are the flow's estimates, not sign-off figures. Detailed routing of
-r19 ended with 0 faults (setup -47.4 ps and hold -1.3 ps on the extracted
-routes, before the ECO stage). The ECO stage's route of its 168 changed
-nets, with the clock nets' spacing rule kept, left 5,867 and 4,520 faults
-after its first two iterations, with 3,552 M1 spacing faults at clock
-buffer pins that did not move, and was stopped
-(runs/r19_release_1_3_base.rst). The views, the sign-off
-and the project checks of release 1.3 have not run yet, so nothing of
-release 1.3 is signed off.
+| Setup and hold slack, sign-off | +3.1 ps SS, +5.1 ps FF | +4.5 ps SS, +3.8 ps FF |
+| Signal wire | 705,800 um | 735,278 um |
+| Utilization at floorplan and final | 52.8% (release 1.1's), 57.9% | 50.4%, 55.2% |
+| Power on the workload | 57.50 mW | 56.92 mW |
 
 ## Release 1.2
 
@@ -231,11 +261,20 @@ activity, so its mean power falls although its energy on the run rises from
   mutants within their bars), cell list and checker, constraints for `func`
   and `shift`, the flow to GDS with an ECO stage and a threshold-voltage
   swap after it, the hand-off views, sign-off of release 1.0 (r12) and
-  release 1.1 (r15) with both power goals, and release 1.2 as an ECO on
-  release 1.1 with its own sign-off and goals (r17).
+  release 1.1 (r15) with both power goals, release 1.2 as an ECO on
+  release 1.1 with its own sign-off and goals (r17), and release 1.3 as a
+  new layout with its area and power goals (r20).
 - Open: the instance count is well over the planned 50,000 at every legal
   `NUM_PREGS`. The specification states the corrected planned size with a
   count by unit, and the row stays in signoff/pending.
+- Open: release 1.3's scan hop figure. 18 hops at SS and 6 at FF capture
+  more than 5 ps later than they launch on the final database (worst 7.3 ps
+  at SS and 7.0 ps at FF), against none. The chains are ordered after the
+  tree in 2 ps bins of SS arrival on estimated wires, and routing and the
+  ECO stage's reroute of the clock nets move the arrivals by more than
+  that. The shift-mode hold checks pass at every corner, so the late hops
+  are margin, not faults. The row stays in signoff/pending (review row
+  A3).
 - Known weakness: the register port's crossing path into the holding
   register moves with each full reroute. In release 1.0 the ECO could not
   keep a setup margin for it (repair_timing stopped with RSZ-0074). Release
@@ -252,13 +291,10 @@ activity, so its mean power falls although its energy on the run rises from
   376.6 to 385.4 ps, and its cause beyond the new leaf loads was not traced;
   the stage's own crossing report reads `No paths found`, and the figure
   comes from the stage's check and the sign-off (runs/r17_release_1_2.rst).
-- Release 1.3 is open: its base (run r19) is routed, its ECO stage's
-  route did not converge with the clock nets' spacing rule kept, and its
-  sign-off goals and project figures are not measured on a final database
-  yet. The scan re-stitch leaves 8 hops at FF and 1 at SS that capture more
-  than 5 ps late on the tree-stage estimates of r19 (worst 7.7 and 16.1 ps),
-  because gated and ungated branches scale differently between the corners
-  (review row A3).
+- Release 1.3: port skew at SS is 51.4 ps (`s4_busy_q[8]`, early on its
+  gated branch) against the limit of 62.5 ps, where release 1.2 had
+  27.9 ps. The tree stage already left 48.6 ps (a late retirement-map
+  register then), so it comes from the tree, not from routing.
 - The block has one level, so there is no flat timing across a hierarchy.
 
 ## Release 1.0
