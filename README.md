@@ -91,8 +91,8 @@ runs/runs.rst.
 
 ## Release 1.3
 
-Release 1.3 was built on commit fac5aae by run r20 on 2026-12-26, from an
-empty build folder, with `make route` and then `make gds` and
+Release 1.3 is commit 29fa16a, tagged v1.3. It was built on commit fac5aae
+by run r20 on 2026-12-26, from an empty build folder, with `make route` and then `make gds` and
 `make signoff RECORD=--record JOBS=8` (about 3.5 h on 8 threads, detailed
 routing on 12). The sign-off ended in SIGNOFF PASS with 28 checks passed,
 its three goals among them, and wrote runs/signoff.csv. `signoff run
@@ -100,8 +100,9 @@ signoff/renamer.toml --release` on the same final database then ended in
 SIGNOFF PASS with 29 checks passed, its record check among them
 (runs/excerpts/r20_release.txt). The commits after fac5aae
 change documents, records and signoff/pending; no input of a stage
-changed. It builds from a clean checkout with
+changed. It builds from a clean checkout of its commit with
 
+    git checkout 29fa16a            # release 1.3, tag v1.3
     make signoff RECORD=--record    # flow to GDS, views, sign-off, project checks (about 3.5 h from empty)
 
 The plan is doc/release_1_3.rst, with review rows A1 to A10 and B1 in
